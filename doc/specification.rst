@@ -1,0 +1,390 @@
+Cattail-IFD specification
+=========================
+
+Cattail-IFD chooses the AV1 dual interpolation filter for each 8x8 luma unit of an
+encoder core. For every unit it predicts the block with all nine pairs of horizontal and
+vertical filter types, compares each prediction with the source by 4x4 Hadamard SATD and
+a tabled rate estimate, and returns the pair with the lowest cost SATD + lambda*R. The
+block is one flat ASAP7 macro, ``cattail_ifd``, clocked at 889 ps at the SS corner
+(0.63 V, 100 C).
+
+Ports, fields, registers and the rules that a user of the block must keep are given in
+the interface description (Cattail-IFD interface). This document gives the function, the
+micro-architecture, the clocking and the floorplan, and derives the main sizes and
+margins.
+
+Function
+--------
+
+Filter types are numbered regular 0, smooth 1 and sharp 2. The pair index is
+``3*v + h``, where ``h`` is the horizontal and ``v`` the vertical filter type.
+
+Notation
+~~~~~~~~
+
+``Round2(x, n)`` is ``(x + 2**(n-1)) >> n`` with an arithmetic shift, as in the AV1
+Bitstream and Decoding Process Specification, section 4.7 (mathematical functions).
+``F[t][p][k]`` is tap ``k`` (0 to 7) of filter type ``t`` at phase ``p`` (0 to 15), taken
+from the table Subpel_Filters of that specification, section 7.11.3.4 (block inter
+prediction process), rows 0 (regular), 1 (smooth) and 2 (sharp). The taps are typed into
+``rtl/ifd_coef.sv`` and into the reference model.
+
+A unit brings a reference window ``ref[y][x]`` of 15 rows by 15 pixels (``y`` and ``x``
+from 0 to 14, pixel 15 of each row unused), whose pixel ``[3][3]`` is the first pixel of
+the unit, and a source block ``src[y][x]`` of 8 by 8 pixels. All pixels are unsigned 10-bit
+values. The descriptor gives the horizontal phase ``hp`` and the vertical phase ``vp``.
+
+Prediction
+~~~~~~~~~~
+
+The horizontal pass computes, for each type ``h``, each of the 15 rows and each of the
+8 columns::
+
+    mid[h][y][x] = Round2(sum_k F[h][hp][k] * ref[y][x + k], 3)
+
+Every value of ``mid`` fits a signed 16-bit sample. Its range is -7161 to 23529, reached
+by the sharp taps at phase 8. The vertical pass then computes, for each pair
+``(h, v)``, each row ``y`` and column ``x`` from 0 to 7::
+
+    pred[3v+h][y][x] = Clip(Round2(sum_k F[v][vp][k] * mid[h][y + k][x], 11), 0, 1023)
+
+These are the AV1 rounding constants for 10-bit, non-compound prediction
+(InterRound0 = 3, InterRound1 = 11).
+
+Residual and SATD
+~~~~~~~~~~~~~~~~~
+
+The residual ``d = src - pred`` is a signed 11-bit value. It is split into four 4x4
+blocks at rows and columns 0 and 4. Each block is transformed by the sequency-ordered
+Walsh-Hadamard matrix::
+
+    W = [ [1,  1,  1,  1],
+          [1,  1, -1, -1],
+          [1, -1, -1,  1],
+          [1, -1,  1, -1] ]
+
+    c[u][v] = sum_{i,j} W[u][i] * W[v][j] * d[i][j]
+
+``u`` is the vertical and ``v`` the horizontal frequency. A coefficient fits 15 bits with
+sign (magnitude at most 16368). The SATD of a pair is::
+
+    SATD = sum over the four blocks of Round2(sum_{u,v} |c[u][v]|, 1)
+
+which fits 19 bits (at most 523,776, and by Parseval's relation at most 130,944).
+
+Rate
+~~~~
+
+Each coefficient is given a band, a level bin and a zero-run class, and the rate of a
+pair is the sum over its 64 coefficients of the table entry ``R[band][bin][run]``.
+
+.. list-table:: Band of position (u, v)
+   :header-rows: 1
+
+   * - Band
+     - Code
+     - Positions
+   * - DC
+     - 0
+     - u = v = 0
+   * - low
+     - 1
+     - 0 < u + v <= 2
+   * - high
+     - 2
+     - u + v >= 3
+
+The level bin compares ``a = |c|`` with three thresholds taken from the quantizer step
+``s`` (12 bits, unsigned)::
+
+    T1 = (s + 1) >> 1
+    T2 = s + T1
+    T3 = 2*s + T1
+
+    bin = 0 if a < T1, 1 if a < T2, 2 if a < T3, else 3
+
+The coefficients of a block are scanned in the 4x4 zig-zag order, given as positions
+``4u + v``: 0, 1, 4, 8, 5, 2, 3, 6, 9, 12, 13, 10, 7, 11, 14, 15. The run class of a
+coefficient is the number of bin-0 coefficients directly before it in that order within
+its block, up to 3. The first coefficient of a block has run class 0.
+
+The table has 3 x 4 x 4 = 48 entries of 6 bits, at index ``t = 16*band + 4*bin + run``.
+A pair's rate fits 12 bits (at most 64 x 63 = 4032). After reset an entry holds::
+
+    R = 1                        if bin = 0
+    R = 4*bin + 2 + band + run   otherwise
+
+so that a zero coefficient is cheap and a large coefficient late in a run is dear.
+Software may replace the table through the AXI4-Lite registers.
+
+Cost and decision
+~~~~~~~~~~~~~~~~~
+
+Lambda is an unsigned 12-bit value with 4 fractional bits. The cost of a pair is::
+
+    J = SATD + ((lambda * R) >> 4)
+
+which fits 21 bits. The decision is the pair with the lowest ``J``. Where several pairs
+have the lowest ``J``, the lowest pair index wins. The decision word carries the pair's
+index, ``J``, SATD and rate, and the descriptor's tag.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``tb/ifd_model_pkg.sv`` holds an untimed model of this section, written as plain loops.
+It computes a unit's decision from its descriptor, window, source and table. The
+testbench predicts every decision with it, and ``tests/cases/`` holds units whose
+results were worked by hand.
+
+Throughput and micro-architecture
+---------------------------------
+
+``COLUMNS`` (C) is a parameter of ``cattail_ifd``, 2 by default, and 1 is allowed. The
+horizontal pass makes 3 types x 15 rows x 8 columns = 360 samples a unit, C a cycle. The
+vertical pass reads the same 360 samples, C a cycle, and each sample feeds the three
+vertical types, so it has 3C lanes. Both passes therefore take 360/C cycles a unit (180
+at C = 2), and they work on consecutive units at the same time. The sustained rate is one
+decision every 360/C cycles, which at 1.125 GHz is 6.25 million units a second at C = 2.
+
+Data flow
+~~~~~~~~~
+
+A unit's descriptor enters a 4-entry queue, its reference rows are written to one of 8
+reference slots and its source rows to one of 4 source slots. Once all three parts of
+the next unit are present and a plane buffer is free, the scheduler starts its
+horizontal pass.
+
+The horizontal pass reads one reference row at a time and holds it for 12 cycles at
+C = 2 (24 at C = 1). In those cycles it computes the three types over the
+column groups and writes the results to the horizontal plane of the unit. The write
+order is row, then type, then column group. At C = 2 the write index of the sample pair
+at row ``y``, type ``h`` and column pair ``p`` is ``w = 12y + 4h + p``.
+
+The vertical pass reads the plane by type, then column group, then row: ``t = 60h + 15p
++ y`` at C = 2. Each read feeds the 3C lanes. A lane is a transposed 8-tap filter that
+sees rows 0 to 14 of one column and emits output rows 0 to 7 as input rows 7 to 14
+arrive. Its output is rounded by 11 and clipped to 10 bits.
+
+The residual stage reads the source row that matches each output row, subtracts, and
+keeps the first column pair of each group of four columns until the second arrives, so
+that the Hadamard stage sees rows of four. The Hadamard stage transforms the blocks of
+the three pairs that share a horizontal type in parallel. The rate stage bins and prices
+the coefficients, and the cost stage adds SATD and lambda*R and keeps the running
+minimum. A pair's cost is complete after the last column group of its horizontal type,
+so pairs complete in the order 0, 3, 6, 1, 4, 7, 2, 5, 8, and the minimum compares the
+index on equal cost.
+
+Horizontal planes and their handover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two plane buffers, one macro each, are used in turn. A 64-bit word holds four samples of
+one type and one row, columns ``4q`` to ``4q+3``, at address ``30h + 2y + q``. A unit
+uses 90 words. The horizontal pass writes 16C bits a cycle under the write mask. The
+vertical pass reads a whole word and uses the C samples of its column group.
+
+Neither pass waits for the other to finish a whole plane, because two units would then
+take 360 + L cycles at C = 2, where L is the depth of the horizontal pipeline. Ownership
+is kept per access instead, and counted at the plane's write and read ports. A read and
+a write of one word in one cycle is not allowed, so both limits are derived per 64-bit
+word.
+
+*Reads after writes.* Word ``(h, y, q)`` is complete after its last write, at
+``w = 12y + 4h + 2q + 1`` (C = 2), and is first read at ``t = 60h + 30q + y``. If reads
+start D cycles after writes, every word is complete before its first read when
+``D >= max(12y + 4h + 2q + 1 - 60h - 30q - y) + 1 = 156``, at row 14 of type 0 and
+word 0.
+
+*Writes after reads.* A buffer is written again for the unit after next. Word
+``(h, y, q)`` is last read at ``t = 60h + 30q + 15 + y`` and first written at
+``w = 12y + 4h + 2q``. If writes start E cycles after the previous occupant's reads,
+every word is read for the last time before it is overwritten when
+``E >= max(60h + 30q + 15 + y - 12y - 4h - 2q) + 1 = 156``, at row 0 of type 2 and
+word 1.
+
+At C = 1 the same steps (``w = 24y + 8h + x``, ``t = 120h + 15x + y``) give 326 for both.
+
+The scheduler applies both limits to each access. A plane read with index ``t`` is
+issued only when the writes of that unit number at least ``min(t + 156, 180)``, and a
+plane write with index ``w`` only when the reads of the buffer's previous unit number at
+least ``min(w + 156, 180)`` (326 and 360 at C = 1). In steady traffic the vertical pass
+runs exactly one unit, 180 cycles, behind the horizontal pass, which leaves 24 cycles of
+margin at each handover (34 at C = 1). The RTL asserts in simulation that no plane word
+is read before its last write or written before its last read.
+
+Stall
+~~~~~
+
+``dec_ready`` is registered into several copies of ``stall_run_q``, each loaded from the
+port in the same cycle and placed beside the logic it drives. While a copy is low, its
+region holds every pipeline register, SRAM enable and clock-gate enable, and the input
+readies are low. The two-entry skid at the output is the only place that absorbs the
+stall. It is enough, because ``stall_run_q`` follows ``dec_ready`` by one cycle, so at
+most one decision can enter the skid after ``dec_ready`` falls. No stall path has a
+multicycle or false-path exception.
+
+The registered core reset overrides the stall in every clock-gate enable. The resets are
+synchronous, so a gated bank would otherwise keep its state through a reset taken while
+``dec_ready`` is low. SRAM enables and input readies stay low during the reset.
+
+Broadcast nets
+~~~~~~~~~~~~~~
+
+The per-unit coefficient sets (``bcast_coef_*``), lambda and step (``bcast_lambda_q``,
+``bcast_step_q``) and the plane read data (``bcast_plane_*``) are registered at their
+source and again beside their loads, which they reach with a full cycle. Registers on the
+stall and broadcast nets keep these prefixes through synthesis, so that their worst
+slack can be reported alone at SS and FF.
+
+Rate table shadow
+~~~~~~~~~~~~~~~~~
+
+The table lives in the ``axi_clk`` domain. The rate stage reads a copy in the core
+domain, the shadow. The shadow loads the whole table in one cycle, and only when the
+control bit COMMIT is set and no unit lies between its first and its last table lookup.
+A unit-level busy flag keeps that interval. It is set by the first lookup of a unit and
+cleared after its last, so the idle cycles inside a unit do not count. Each unit is
+therefore rated with one table.
+
+The load is a level handshake. COMMIT (``axi_clk``) requests it. The core sets a done
+flag when it loads and holds it until it sees COMMIT low. The AXI side clears COMMIT when
+it sees the done flag. Both levels last longer than a cycle of the other clock, so
+neither side can miss the other's edge. While the core reset is asserted, the shadow
+copies the table in every cycle.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Description
+   * - ``clk``
+     - clock
+     - core clock, 889 ps in ``func``, 5 ns in ``shift``
+   * - ``axi_clk``
+     - clock
+     - ``clk`` divided by 2 at chip level, rising edges aligned with every other rising
+       edge of ``clk``, 1778 ps in ``func``, 5 ns in ``shift``
+   * - ``rst_n``
+     - input
+     - core reset, active low, synchronous to ``clk``
+   * - ``axi_rst_n``
+     - input
+     - AXI reset, active low, synchronous to ``axi_clk``
+   * - ``func``
+     - mode
+     - main mode, ``scan_en`` held at 0
+   * - ``shift``
+     - mode
+     - scan shift at 200 MHz on both clocks, ``scan_en`` free
+
+The two clocks are synchronous. A path between them is timed as a single-cycle path of
+889 ps, with no synchronizer, false path or clock group. A level that crosses from the
+core domain to the AXI domain is held for at least two core cycles, so that an
+``axi_clk`` edge always samples it. In ``shift`` the chip drives both clock ports from
+its scan clock and bypasses its divider, because a divided clock would give the
+``axi_clk`` chains only half the shift edges.
+
+Each reset is registered on entry and then distributed, so both resets act one cycle
+after the port changes. No register has an asynchronous reset, because the ASAP7 scan
+flip-flops have none. Only control registers are reset. Data registers are qualified by
+reset valid bits.
+
+A core reset alone empties the pipeline, the slots, the queue and the skid, drops
+``dec_valid`` and every input ready, and keeps the AXI registers and the table. An AXI
+reset alone returns the AXI registers and the table to their reset values, sets COMMIT
+so that the shadow takes the reset table before the next unit, and holds every AXI ready
+and valid output low, while the core goes on. A unit in flight during a table commit or
+an AXI reset is rated with either the old or the new table.
+
+Both trees are built to at most 350 ps of insertion delay, and skew over every register
+and macro clock pin of both clocks stays within 80 ps.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop (``SDFH*``, whose chains invert). There are 16
+chains, each within one clock domain, so no lockup latch is needed, and their lengths
+lie within 15% of their mean. The scan ports stand in the RTL with ``scan_out`` tied low,
+and the flow swaps and stitches the flip-flops after placement. Every pipeline register
+bank sits behind ``ifd_clock_gate`` (``ICGx2_ASAP7_75t_R`` with ``SE`` on ``scan_en``),
+whose enable includes the stall. SRAM enables are forced low while ``scan_en`` is high.
+
+The ``shift`` constraints leave ``scan_en`` free, with an input delay against both
+clocks, and ``func`` holds it at 0. With ``scan_en`` constant at 1 the timer would see no
+clock edge through a clock gate, and the chains and the tree of ``scan_en`` would not be
+repaired in the flow.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Contents
+   * - ``u_ref_mem0..2``
+     - ``fakeregfile_128x64``
+     - reference window, address ``15*slot + row``, 120 of 128 words and 160 of 192 bits
+       used (bits 63:0, 127:64 and 159:128 of a row in macros 0, 1 and 2)
+   * - ``u_plane_mem0..1``
+     - ``fakeregfile_128x64``
+     - horizontal planes, one unit each, 90 words used
+   * - ``u_src_mem0..1``
+     - ``fakeregfile_32x46``
+     - source rows, address ``8*slot + row``, 80 of 92 bits used (bits 45:0 and 79:46)
+
+Each macro sits behind its wrapper (``ifd_sram_128x64``, ``ifd_sram_32x46``), with both
+clock pins on ``clk``. The project's behavioural models have the LEF's pins (``rclk``,
+``wclk``, ``ren_in``, ``wen_in``, ``raddr_in``, ``waddr_in``, ``wdata_in``, ``wmask_in``,
+``rdata_out``). Read data appears after the ``rclk`` edge that samples ``ren_in`` high,
+and holds while ``ren_in`` is low, which the stall relies on. A write changes only the
+bits whose mask bit is 1. A read and a write of one address in one cycle never happen
+by design. Each wrapper asserts this in simulation, and the model then returns unknown
+read data. A reference or source slot is written only after its last reader has released
+it.
+
+Floorplan
+---------
+
+Data flows from west to east. The outline is a rectangle about 1.3 wide by 1 high,
+sized from the first synthesis for a starting utilization of 54%. Utilization counts
+standard cells and macros over the core area, with each flip-flop at the area of its scan
+twin and the tap cells included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, west to east
+     - Contents
+   * - input strip
+     - ``desc_*``, ``ref_*`` and ``src_*`` pins, port registers, descriptor queue
+   * - macro column 1
+     - three reference macros abutted in one stack, pins facing east
+   * - horizontal pass
+     - row register, column select, C lanes
+   * - macro column 2
+     - two plane macros stacked, pins facing east
+   * - lane array
+     - 3C vertical lanes around the second broadcast register
+   * - tail
+     - source macros, residual, Hadamard, rate and cost stages
+   * - east strip
+     - skid and ``dec_*`` pins
+
+The AXI slave, the table and the shadow lie along the south edge below the rate stage,
+next to the ``s_axi_*`` pins. Clock, reset and scan pins are on the south edge too.
+Macros are not rotated by 90 degrees. Halos surround each stack, not the abutted macros
+inside it. On the west and east sides of a macro, where rows end, the macro stands flush
+with the core edge or at least 14 um from it and from the next macro, so that no short
+row segment loses its taps. The three reference macros (33.6 um each) make a stack of
+100.8 um, and the rows above and below it run the full width of the core.
+
+Signals and clocks route on M1 to M7. The grid has M1 and M2 rails, M5 to M7 straps, an
+M5 grid over each macro's M4 pins, and M8 and M9 straps for power alone, with the block's
+supply pins on M9. The static drop stays within 3% per rail at TT with 2 mW per SRAM.
+Cells use LVT and RVT, and SLVT only where a path needs it, at most 35% of cells.
+Flip-flops and clock buffers are LVT.
