@@ -1,0 +1,105 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by working concrete cases through
+it. Each finding below was shown with a failing case, and the specification carries its
+fix. The last column names the test or run that covers it and says whether that test or
+run exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The horizontal pass started a unit only after the previous occupant of its buffer
+       was fully read, and the vertical pass only after the whole plane was written. Two
+       units took 360 + L cycles, about 181.5 a unit, against the target of 180.
+     - high
+     - Ownership per access at the plane ports, counted from each pass's first access,
+       with one 180-cycle step for both passes.
+     - Workload run (``cycles_per_unit``) and the plane assertions in the RTL, active in
+       every run.
+   * - R2
+     - ``rst_n`` fell while ``dec_ready`` was low. Every clock-gate enable was 0, so the
+       gated banks never saw their synchronous reset, and stale valid bits resumed when
+       ``dec_ready`` rose.
+     - high
+     - The registered core reset overrides the stall in every clock-gate enable. SRAM
+       enables and input readies stay low during reset.
+     - Testbench run with a core reset while ``dec_ready`` is low, and the four-state
+       reset simulation with ``dec_ready`` held low (not yet written).
+   * - R3
+     - A shadow that loaded whenever the rate stage was idle loaded in a gap inside a
+       unit, so one pair was rated partly with the old table and partly with the new.
+     - medium
+     - The shadow loads only while no unit lies between its first and last lookup, as a
+       unit-level busy flag keeps it.
+     - Testbench run with table commits at random times during traffic.
+   * - R4
+     - With ``axi_clk`` divided from the scan clock, the ``axi_clk`` chains got half the
+       shift edges and loaded every pattern wrongly.
+     - medium
+     - The chip drives both clock ports from its scan clock in ``shift``. The integration
+       notes state it.
+     - Scan shift simulation with both clocks at 5 ns (not yet written), integration
+       notes.
+   * - R5
+     - With ``scan_en`` held at 1, the timer saw no clock edge through the clock gates,
+       so the chains and scan ports got no hold repair in the flow.
+     - medium
+     - The ``shift`` constraints leave ``scan_en`` free with an input delay, and ``func``
+       holds it at 0.
+     - Sign-off timing in ``shift`` at SS and FF, and the flow's hold report in ``shift``
+       after the tree (not yet run).
+   * - R6
+     - The core was sized from the synthesized area with plain flip-flops, which the scan
+       swap then made 25% larger, so placement started at 56 to 58%.
+     - medium
+     - Utilization is computed with each flip-flop at its scan twin's area and the taps
+       included.
+     - Floorplan check on the placed, scan-swapped design.
+   * - R7
+     - Three reference macros with halos between them left an 8 to 12 um gap to the core
+       edge, which broke the rule for short rows.
+     - medium
+     - The three macros are abutted in one stack with a halo around the stack. The 14 um
+       rule applies on the sides where rows end.
+     - Floorplan check (macro sides against core edges and neighbours), sign-off's tap
+       check.
+   * - R8
+     - A receiver that waits for ``dec_valid`` before it raises ``dec_ready`` keeps
+       every stage frozen, so no decision is ever made and both sides wait.
+     - high
+     - The interface states that ``dec_ready`` must not wait for ``dec_valid`` or for
+       input acceptance.
+     - Receiver rule in the interface description and the integration notes, with a
+       testbench assertion on the port.
+   * - R9
+     - Software replaced a table spread over several registers during traffic. The
+       shadow loaded between two register writes, so the next unit was rated with a
+       table that was neither the old nor the new one.
+     - medium
+     - A COMMIT bit. The shadow loads only while it is set and clears it. Software writes
+       the table only while it reads 0. An AXI reset sets it.
+     - Testbench run with multi-register table updates during traffic, each followed by
+       a commit.
+   * - R10
+     - The handover limits were derived per sample. Row 14 of type 0 was read at cycle
+       169, while the second sample pair of the same 64-bit word was written, which is
+       the same-address read and write that must not happen.
+     - medium
+     - Both limits derived per 64-bit word, 156 cycles at C = 2 and 326 at C = 1, with
+       the write order row, type, column. Margins are 24 and 34 cycles.
+     - Plane assertions and the wrappers' same-address assertion, in every run.
+   * - R11
+     - After a core reset in the middle of a unit, a sender that continued with
+       reference row 7 had it stored as row 0, and every later window was misaligned.
+     - medium
+     - Senders withdraw valid during a core reset, discard undecided units and restart
+       with a new unit on all three streams.
+     - Testbench run with a core reset in the middle of a unit's reference rows.
