@@ -1,0 +1,112 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+THREADS ?= 8
+COLUMNS ?= 2
+BUILD ?= build
+
+include tools/tools.mk
+
+export FLOW_HOME
+export BUILD_DIR := $(abspath $(BUILD))
+export PROJECT_DIR := $(CURDIR)
+
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+LEF_FILES := $(KIT_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeregfile_32x46.lef
+RTL_FILES := rtl/files.f $(shell grep -v '^\s*\(//\|#\|$$\)' rtl/files.f 2>/dev/null)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc /opt/signoff/sdc.tcl
+
+# $(call stamp,FILE,INPUTS,WORDS) rewrites FILE only when the content of the inputs or
+# the words change, so that stages follow content and not dates.
+define stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: all synth floorplan global-place place check-floorplan eqcheck early picture ci-flow FORCE
+
+all: place check-floorplan eqcheck picture early
+
+# synthesis
+synth: $(BUILD)/synth/cattail_ifd.v
+
+$(BUILD)/synth/inputs.sha256: FORCE
+	$(call stamp,$@,tools/synth.tcl constraints/func.sdc /opt/signoff/sdc.tcl $(RTL_FILES),columns=$(COLUMNS) $(TOOL_VERSIONS))
+
+$(BUILD)/synth/cattail_ifd.v: $(BUILD)/synth/inputs.sha256
+	$(call synthesize,$(BUILD)/synth,rtl/files.f,$(COLUMNS)) 2>&1 | tee $(BUILD)/synth/synth.log
+
+# floorplan, pins, grid, taps and scan swap
+floorplan: $(BUILD)/floorplan/floorplan.def
+
+$(BUILD)/floorplan/inputs.sha256: FORCE | $(BUILD)/synth/cattail_ifd.v
+	$(call stamp,$@,$(BUILD)/synth/cattail_ifd.v flow/floorplan.tcl flow/power.tcl flow/scan_swap.tcl $(FLOW_COMMON),$(TOOL_VERSIONS))
+
+$(BUILD)/floorplan/floorplan.def: $(BUILD)/floorplan/inputs.sha256
+	$(call layout,flow/floorplan.tcl,$(BUILD)/floorplan/floorplan.log)
+
+# global placement and scan stitching
+global-place: $(BUILD)/global_place/global_place.def
+
+$(BUILD)/global_place/inputs.sha256: FORCE | $(BUILD)/floorplan/floorplan.def
+	$(call stamp,$@,$(BUILD)/floorplan/floorplan.def flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON),$(TOOL_VERSIONS))
+
+$(BUILD)/global_place/global_place.def: $(BUILD)/global_place/inputs.sha256
+	$(call layout,flow/global_place.tcl,$(BUILD)/global_place/global_place.log)
+
+# repair and detailed placement
+place: $(BUILD)/place/place.def
+
+$(BUILD)/place/inputs.sha256: FORCE | $(BUILD)/global_place/global_place.def
+	$(call stamp,$@,$(BUILD)/global_place/global_place.def flow/place.tcl $(FLOW_COMMON),$(TOOL_VERSIONS))
+
+$(BUILD)/place/place.def: $(BUILD)/place/inputs.sha256
+	$(call layout,flow/place.tcl,$(BUILD)/place/place.log)
+
+# floorplan and scan targets
+PLACED ?= $(BUILD)/place/place.def
+
+check-floorplan: $(BUILD)/floorplan/floorplan.def $(PLACED)
+	python3 scripts/check_floorplan.py $(BUILD)/floorplan/floorplan.def $(PLACED) $(LEF_FILES)
+
+# equivalence of the stitched netlist with the RTL, scan_en held at 0
+EQUIVALENCE := $(BUILD)/eqcheck
+
+eqcheck: $(EQUIVALENCE)/report.json
+
+$(EQUIVALENCE)/inputs.sha256: FORCE | $(BUILD)/global_place/global_place.def
+	$(call stamp,$@,$(BUILD)/global_place/global_place.v $(RTL_FILES) tools/eqcheck.yaml scripts/remove_ports.py,columns=$(COLUMNS) $(TOOL_VERSIONS))
+
+$(EQUIVALENCE)/report.json: $(EQUIVALENCE)/inputs.sha256
+	rm -rf $(EQUIVALENCE)/inputs $@
+	mkdir -p $(EQUIVALENCE)/inputs/lib
+	for library in $(EQUIVALENCE_LIBRARIES); do \
+	    zcat -f $$library > $(EQUIVALENCE)/inputs/lib/$$(basename $$library .gz); \
+	done
+	$(call reference,$(EQUIVALENCE)/inputs/reference.v,rtl/files.f,$(COLUMNS))
+	cp -r $(BUILD)/synth/stages $(EQUIVALENCE)/inputs/stages
+	python3 scripts/remove_ports.py $(BUILD)/global_place/global_place.v $(EQUIVALENCE)/inputs/netlist.v scan_out
+	$(call equivalence,$$(realpath $(EQUIVALENCE)))
+
+# constraints and taps of the placed layout against the limits
+EARLY_DEF ?= $(BUILD)/place/place.def
+EARLY_OUT ?= $(BUILD)/signoff_early
+
+early: $(EARLY_DEF)
+	signoff run signoff/cattail_ifd.toml --early $(EARLY_DEF) --out $(EARLY_OUT)
+
+# layout picture
+picture: doc/layout_placed.png
+
+doc/layout_placed.png: $(BUILD)/place/place.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+# what CI runs: the flow through global placement, its checks, equivalence and the
+# early sign-off on the globally placed layout
+ci-flow: global-place
+	$(MAKE) check-floorplan PLACED=$(BUILD)/global_place/global_place.def
+	$(MAKE) eqcheck
+	$(MAKE) early EARLY_DEF=$(BUILD)/global_place/global_place.def EARLY_OUT=$(BUILD)/signoff_early_ci

@@ -1,0 +1,13 @@
+source [file dirname [info script]]/common.tcl
+
+load_stage floorplan
+read_constraints func
+check_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+global_placement -timing_driven -density $place_density
+
+source [file dirname [info script]]/scan_stitch.tcl
+check_constraints
+
+save_stage global_place

@@ -1,0 +1,14 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_lef $platform/lef/fakeregfile_32x46.lef
+read_def $::env(PICTURE_DEF)
+
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/M1" visible false
+save_image -resolution 0.1 $::env(PICTURE_FILE)

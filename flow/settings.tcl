@@ -1,0 +1,33 @@
+# floorplan
+set utilization 0.54
+set aspect_ratio 1.3
+set core_margin 1.08
+set input_strip 16.2
+set horizontal_pass_share 0.2
+set lane_array_share 0.4
+set macro_halo 2.16
+set row_end_rule 14.0
+set tap_distance 25
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# Macros sit on the 2.16 um grid, where the row grid (0.27 um) meets the M4 tracks
+# (0.048 um) of their pins. Stacked macros therefore stand 0.96 um apart, which is too
+# little for a row.
+set macro_grid 2.16
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# placement
+set place_density 0.62
+
+# scan
+set scan_chain_count 16
+set core_chain_count 15
+set scan_buffer BUFx2_ASAP7_75t_L
