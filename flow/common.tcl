@@ -24,6 +24,7 @@ proc read_libraries {} {
     }
     read_liberty $lib_dir/fakeregfile_128x64.lib
     read_liberty $lib_dir/fakeregfile_32x46.lib
+    set_dont_use $::dont_use_cells
 }
 
 # Every object query in the constraints must find something. The timer only warns
@@ -91,6 +92,21 @@ proc check_constraints {} {
 proc load_stage {name} {
     read_db $::build/$name/$name.odb
     read_libraries
+}
+
+# standard cells by threshold voltage, taps left out
+proc report_cells {} {
+    set counts [dict create L 0 R 0 SL 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match TAPCELL* $master]} continue
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
+            dict incr counts $vt
+        }
+    }
+    set total [tcl::mathop::+ {*}[dict values $counts]]
+    format "cells %d (LVT %d, RVT %d, SLVT %d, SLVT share %.1f%%)" $total \
+        [dict get $counts L] [dict get $counts R] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $total}]
 }
 
 proc save_stage {name} {

@@ -19,6 +19,9 @@ report_worst_slack -max -digits 1 > $report
 report_tns -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_design_area >> $report
+set fp [open $report a]
+puts $fp [report_cells]
+close $fp
 report_checks -path_delay max -group_path_count 40 -format end -digits 1 >> $report
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

@@ -1,3 +1,8 @@
+# cells
+# Flip-flops stay LVT scan flip-flops and the smallest xp cells stay out, as in
+# synthesis. The clock gates stay as the RTL instantiates them.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL SDFL* DFF* DHL* DLL* ICG*}
+
 # floorplan
 set utilization 0.54
 set aspect_ratio 1.3
