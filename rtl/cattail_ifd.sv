@@ -48,12 +48,14 @@ module cattail_ifd #(
   output logic [15:0]  scan_out
 );
 
-  // registered resets
+  // registered resets, with a copy of the core reset for the input readies alone
   logic rst_q;
+  logic rst_q_input;
   logic axi_rst_q;
 
   always_ff @(posedge clk) begin
     rst_q <= ~rst_n;
+    rst_q_input <= ~rst_n;
   end
 
   always_ff @(posedge axi_clk) begin
@@ -102,9 +104,9 @@ module cattail_ifd #(
   logic         clk_ref_port;
   logic         clk_src_port;
 
-  assign desc_ready = stall_run_q_input & ~rst_q & desc_space;
-  assign ref_ready = stall_run_q_input & ~rst_q & ref_space;
-  assign src_ready = stall_run_q_input & ~rst_q & src_space;
+  assign desc_ready = stall_run_q_input & ~rst_q_input & desc_space;
+  assign ref_ready = stall_run_q_input & ~rst_q_input & ref_space;
+  assign src_ready = stall_run_q_input & ~rst_q_input & src_space;
 
   ifd_clock_gate u_gate_port_control (
     .clk         (clk),
@@ -115,21 +117,21 @@ module cattail_ifd #(
 
   ifd_clock_gate u_gate_desc_port (
     .clk         (clk),
-    .enable      (desc_ready),
+    .enable      (desc_ready | rst_q),
     .test_enable (scan_en),
     .gated_clk   (clk_desc_port)
   );
 
   ifd_clock_gate u_gate_ref_port (
     .clk         (clk),
-    .enable      (ref_ready),
+    .enable      (ref_ready | rst_q),
     .test_enable (scan_en),
     .gated_clk   (clk_ref_port)
   );
 
   ifd_clock_gate u_gate_src_port (
     .clk         (clk),
-    .enable      (src_ready),
+    .enable      (src_ready | rst_q),
     .test_enable (scan_en),
     .gated_clk   (clk_src_port)
   );

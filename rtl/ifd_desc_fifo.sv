@@ -28,7 +28,7 @@ module ifd_desc_fifo (
 
   ifd_clock_gate u_gate_entries (
     .clk         (clk),
-    .enable      (run & push),
+    .enable      ((run & push) | reset),
     .test_enable (scan_en),
     .gated_clk   (clk_entries)
   );

@@ -143,35 +143,35 @@ module ifd_sched #(
 
   ifd_clock_gate u_gate_hprep (
     .clk         (clk),
-    .enable      (hprep_load),
+    .enable      (hprep_load | reset),
     .test_enable (scan_en),
     .gated_clk   (clk_hprep)
   );
 
   ifd_clock_gate u_gate_hstep (
     .clk         (clk),
-    .enable      (h_go),
+    .enable      (h_go | reset),
     .test_enable (scan_en),
     .gated_clk   (clk_hstep)
   );
 
   ifd_clock_gate u_gate_buffer (
     .clk         (clk),
-    .enable      (h_start),
+    .enable      (h_start | reset),
     .test_enable (scan_en),
     .gated_clk   (clk_buffer)
   );
 
   ifd_clock_gate u_gate_vprep (
     .clk         (clk),
-    .enable      (vprep_load),
+    .enable      (vprep_load | reset),
     .test_enable (scan_en),
     .gated_clk   (clk_vprep)
   );
 
   ifd_clock_gate u_gate_vread (
     .clk         (clk),
-    .enable      (v_go),
+    .enable      (v_go | reset),
     .test_enable (scan_en),
     .gated_clk   (clk_vread)
   );
