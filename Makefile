@@ -104,9 +104,11 @@ picture: doc/layout_placed.png
 doc/layout_placed.png: $(BUILD)/place/place.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
-# what CI runs: the flow through global placement, its checks, equivalence and the
-# early sign-off on the globally placed layout
+# what CI runs: the flow through global placement, then its checks, equivalence and the
+# early sign-off on the globally placed layout; every check runs, and any failure fails
 ci-flow: global-place
-	$(MAKE) check-floorplan PLACED=$(BUILD)/global_place/global_place.def
-	$(MAKE) eqcheck
-	$(MAKE) early EARLY_DEF=$(BUILD)/global_place/global_place.def EARLY_OUT=$(BUILD)/signoff_early_ci
+	status=0; \
+	$(MAKE) check-floorplan PLACED=$(BUILD)/global_place/global_place.def || status=1; \
+	$(MAKE) eqcheck || status=1; \
+	$(MAKE) early EARLY_DEF=$(BUILD)/global_place/global_place.def EARLY_OUT=$(BUILD)/signoff_early_ci || status=1; \
+	exit $$status

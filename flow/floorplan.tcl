@@ -89,7 +89,7 @@ proc floorplan {core_width core_height} {
     set plane [dict get $stacks plane]
     set source [dict get $stacks source]
     set logic_width [expr {$core_width - $input_strip - [stack_width $reference] - [stack_width $plane] - [stack_width $source]}]
-    set x_reference [expr {$core_margin + $input_strip}]
+    set x_reference [snap [expr {$core_margin + $input_strip}] 0.054]
     set x_plane [snap [expr {$x_reference + [stack_width $reference] + $horizontal_pass_share * $logic_width}] 0.054]
     set x_source [snap [expr {$x_plane + [stack_width $plane] + $lane_array_share * $logic_width}] 0.054]
     foreach {stack x} [list $reference $x_reference $plane $x_plane $source $x_source] {

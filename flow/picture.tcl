@@ -7,8 +7,6 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_32x46.lef
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible false
-save_image -resolution 0.1 $::env(PICTURE_FILE)
+save_image -resolution 0.2 \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(PICTURE_FILE)
