@@ -1,0 +1,6 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cells,record
+synthesis C=2,47ff6c4,synthesis,-157.7,-11491,,,,7800.6,,40581,synthesis_first.rst
+synthesis C=1,47ff6c4,synthesis,-240.2,-71592,,,,6231.2,,29373,synthesis_first.rst
+placement,47ff6c4,detailed placement,4.0,0.0,-8.2,,,8623,54.01,,placement_first.rst
+placement,321132d,detailed placement,10.1,0.0,-9.1,0.0994,,8774,54.01,42873,placement_first.rst
+floorplan check,321132d,detailed placement,,,,,,,54.01,,floorplan_check.rst
