@@ -96,7 +96,7 @@ EARLY_DEF ?= $(BUILD)/place/place.def
 EARLY_OUT ?= $(BUILD)/signoff_early
 
 early: $(EARLY_DEF)
-	signoff run signoff/cattail_ifd.toml --early $(EARLY_DEF) --out $(EARLY_OUT)
+	signoff run signoff/cattail_ifd.toml --early $(EARLY_DEF) --out $(EARLY_OUT) -j $(THREADS)
 
 # layout picture
 picture: doc/layout_placed.png
