@@ -17,7 +17,8 @@ reference = gatesyn ref --top cattail_ifd --threads $(THREADS) -G COLUMNS=$(3) \
 layout = laypnr -threads $(THREADS) -no_splash -log $(2) -exit $(1)
 
 # equivalence WORK_DIR, run in the real folder with its inputs one level below
-equivalence = cd $(1) && eqcheck --config $(CURDIR)/tools/eqcheck.yaml
+EQUIVALENCE_JOB := tools/eqcheck.yaml
+equivalence = cd $(1) && eqcheck --config $(CURDIR)/$(EQUIVALENCE_JOB)
 
 EQUIVALENCE_LIBRARIES = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(firstword $(sort $(wildcard $(KIT_LIBRARIES)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))) \
 	$(KIT_LIBRARIES)/fakeregfile_128x64.lib $(KIT_LIBRARIES)/fakeregfile_32x46.lib
