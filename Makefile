@@ -73,12 +73,12 @@ check-floorplan: $(BUILD)/floorplan/floorplan.def $(PLACED)
 	python3 scripts/check_floorplan.py $(BUILD)/floorplan/floorplan.def $(PLACED) $(LEF_FILES)
 
 # equivalence of the stitched netlist with the RTL, scan_en held at 0
-EQUIVALENCE := $(BUILD)/eqcheck
+EQUIVALENCE := $(BUILD)/equivalence
 
 eqcheck: $(EQUIVALENCE)/report.json
 
 $(EQUIVALENCE)/inputs.sha256: FORCE | $(BUILD)/global_place/global_place.def
-	$(call stamp,$@,$(BUILD)/global_place/global_place.v $(RTL_FILES) tools/eqcheck.yaml scripts/remove_ports.py,columns=$(COLUMNS) $(TOOL_VERSIONS))
+	$(call stamp,$@,$(BUILD)/global_place/global_place.v $(RTL_FILES) $(EQUIVALENCE_JOB) scripts/remove_ports.py,columns=$(COLUMNS) $(TOOL_VERSIONS))
 
 $(EQUIVALENCE)/report.json: $(EQUIVALENCE)/inputs.sha256
 	rm -rf $(EQUIVALENCE)/inputs $@
