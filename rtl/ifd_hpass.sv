@@ -81,16 +81,75 @@ module ifd_hpass #(
   logic clk_s6;
   logic clk_s7;
 
-  ifd_clock_gate u_gate_control (.clk(clk), .enable(run | reset), .test_enable(scan_en), .gated_clk(clk_control));
-  ifd_clock_gate u_gate_s1 (.clk(clk), .enable((run & step_valid) | reset), .test_enable(scan_en), .gated_clk(clk_s1));
-  ifd_clock_gate u_gate_s2 (.clk(clk), .enable((run & s1_valid_q) | reset), .test_enable(scan_en), .gated_clk(clk_s2));
-  ifd_clock_gate u_gate_row (.clk(clk), .enable((run & s1_valid_q & s1_row_start_q) | reset), .test_enable(scan_en), .gated_clk(clk_row));
-  ifd_clock_gate u_gate_coef (.clk(clk), .enable((run & s1_valid_q & s1_first_q) | reset), .test_enable(scan_en), .gated_clk(clk_coef));
-  ifd_clock_gate u_gate_s3 (.clk(clk), .enable((run & s2_valid_q) | reset), .test_enable(scan_en), .gated_clk(clk_s3));
-  ifd_clock_gate u_gate_s4 (.clk(clk), .enable((run & s3_valid_q) | reset), .test_enable(scan_en), .gated_clk(clk_s4));
-  ifd_clock_gate u_gate_s5 (.clk(clk), .enable((run & s4_valid_q) | reset), .test_enable(scan_en), .gated_clk(clk_s5));
-  ifd_clock_gate u_gate_s6 (.clk(clk), .enable((run & s5_valid_q) | reset), .test_enable(scan_en), .gated_clk(clk_s6));
-  ifd_clock_gate u_gate_s7 (.clk(clk), .enable((run & s6_valid_q) | reset), .test_enable(scan_en), .gated_clk(clk_s7));
+  ifd_clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      (run | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_control)
+  );
+
+  ifd_clock_gate u_gate_s1 (
+    .clk         (clk),
+    .enable      ((run & step_valid) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_s1)
+  );
+
+  ifd_clock_gate u_gate_s2 (
+    .clk         (clk),
+    .enable      ((run & s1_valid_q) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_s2)
+  );
+
+  ifd_clock_gate u_gate_row (
+    .clk         (clk),
+    .enable      ((run & s1_valid_q & s1_row_start_q) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_row)
+  );
+
+  ifd_clock_gate u_gate_coef (
+    .clk         (clk),
+    .enable      ((run & s1_valid_q & s1_first_q) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_coef)
+  );
+
+  ifd_clock_gate u_gate_s3 (
+    .clk         (clk),
+    .enable      ((run & s2_valid_q) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_s3)
+  );
+
+  ifd_clock_gate u_gate_s4 (
+    .clk         (clk),
+    .enable      ((run & s3_valid_q) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_s4)
+  );
+
+  ifd_clock_gate u_gate_s5 (
+    .clk         (clk),
+    .enable      ((run & s4_valid_q) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_s5)
+  );
+
+  ifd_clock_gate u_gate_s6 (
+    .clk         (clk),
+    .enable      ((run & s5_valid_q) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_s6)
+  );
+
+  ifd_clock_gate u_gate_s7 (
+    .clk         (clk),
+    .enable      ((run & s6_valid_q) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_s7)
+  );
 
   // stage valids
   always_ff @(posedge clk_control) begin

@@ -104,15 +104,68 @@ module ifd_vpass #(
   logic clk_pred;
   logic clk_unit;
 
-  ifd_clock_gate u_gate_control (.clk(clk), .enable(run | reset), .test_enable(scan_en), .gated_clk(clk_control));
-  ifd_clock_gate u_gate_v1 (.clk(clk), .enable((run & read_valid) | reset), .test_enable(scan_en), .gated_clk(clk_v1));
-  ifd_clock_gate u_gate_v2 (.clk(clk), .enable((run & v1_valid_q) | reset), .test_enable(scan_en), .gated_clk(clk_v2));
-  ifd_clock_gate u_gate_v3 (.clk(clk), .enable((run & v2_valid_q) | reset), .test_enable(scan_en), .gated_clk(clk_v3));
-  ifd_clock_gate u_gate_coef (.clk(clk), .enable((run & v2_valid_q & v2_first_q) | reset), .test_enable(scan_en), .gated_clk(clk_coef));
-  ifd_clock_gate u_gate_v4 (.clk(clk), .enable((run & v3_valid_q) | reset), .test_enable(scan_en), .gated_clk(clk_v4));
-  ifd_clock_gate u_gate_v5 (.clk(clk), .enable((run & v4_valid_q) | reset), .test_enable(scan_en), .gated_clk(clk_v5));
-  ifd_clock_gate u_gate_pred (.clk(clk), .enable((run & v5_valid_q & v5_output_row) | reset), .test_enable(scan_en), .gated_clk(clk_pred));
-  ifd_clock_gate u_gate_unit (.clk(clk), .enable((run & v5_valid_q & v5_first_q) | reset), .test_enable(scan_en), .gated_clk(clk_unit));
+  ifd_clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      (run | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_control)
+  );
+
+  ifd_clock_gate u_gate_v1 (
+    .clk         (clk),
+    .enable      ((run & read_valid) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_v1)
+  );
+
+  ifd_clock_gate u_gate_v2 (
+    .clk         (clk),
+    .enable      ((run & v1_valid_q) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_v2)
+  );
+
+  ifd_clock_gate u_gate_v3 (
+    .clk         (clk),
+    .enable      ((run & v2_valid_q) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_v3)
+  );
+
+  ifd_clock_gate u_gate_coef (
+    .clk         (clk),
+    .enable      ((run & v2_valid_q & v2_first_q) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_coef)
+  );
+
+  ifd_clock_gate u_gate_v4 (
+    .clk         (clk),
+    .enable      ((run & v3_valid_q) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_v4)
+  );
+
+  ifd_clock_gate u_gate_v5 (
+    .clk         (clk),
+    .enable      ((run & v4_valid_q) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_v5)
+  );
+
+  ifd_clock_gate u_gate_pred (
+    .clk         (clk),
+    .enable      ((run & v5_valid_q & v5_output_row) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_pred)
+  );
+
+  ifd_clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      ((run & v5_valid_q & v5_first_q) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_unit)
+  );
 
   // plane read
   assign plane_read_enable[0] = run & read_valid & ~read_buffer;
