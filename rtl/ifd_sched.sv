@@ -123,7 +123,7 @@ module ifd_sched #(
   assign v_started = v_index_q != 9'd0;
   assign v_target = v_started ? v_unit_q + 2'd1 : v_unit_q;
   assign h_lead_units = h_unit_q - v_target;
-  assign v_target_begun = (h_lead_units == 2'd1) | (h_lead_units == 2'd2) | ((h_lead_units == 2'd0) & h_started);
+  assign v_target_begun = (h_lead_units == 2'd1) | ((h_lead_units == 2'd0) & h_started);
   assign vprep_load = run & ~vprep_valid_q & v_target_begun & (~v_started | (v_index_q >= 9'(PREPARE_AFTER)));
   assign v_written = (w_unit_q != v_unit_q) | (10'(w_count_q) >= 10'(v_index_q) + 10'(LEAD));
   assign v_go = run & v_written & (v_started | (vprep_valid_q & ~coef_v_load_q));
