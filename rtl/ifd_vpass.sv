@@ -66,7 +66,7 @@ module ifd_vpass #(
   logic [2:0]             v3_group_q;
   logic [3:0]             v3_row_q;
   logic [1:0]             v3_slot_q;
-  logic [16*COLUMNS-1:0]  bcast_plane_lane_q;
+  logic [16*COLUMNS-1:0]  bcast_plane_lane_q [3];
   logic [191:0]           bcast_coef_vlane_q;
 
   logic                   v4_valid_q;
@@ -219,7 +219,7 @@ module ifd_vpass #(
     bcast_plane_src_q <= word_group[v1_group_q[$clog2(WORD_GROUPS)-1:0]];
   end
 
-  // second broadcast register, in the lane array
+  // second broadcast register, in the lane array, one copy per vertical type to split the fanout
   always_ff @(posedge clk_v3) begin
     v3_first_q <= v2_first_q;
     v3_last_q <= v2_last_q;
@@ -227,7 +227,9 @@ module ifd_vpass #(
     v3_group_q <= v2_group_q;
     v3_row_q <= v2_row_q;
     v3_slot_q <= v2_slot_q;
-    bcast_plane_lane_q <= bcast_plane_src_q;
+    for (int v = 0; v < 3; v++) begin
+      bcast_plane_lane_q[v] <= bcast_plane_src_q;
+    end
   end
 
   // unit coefficients, switched with the unit's first read
@@ -246,7 +248,7 @@ module ifd_vpass #(
     for (int v = 0; v < 3; v++) begin
       for (int k = 0; k < COLUMNS; k++) begin
         for (int j = 0; j < 8; j++) begin
-          v4_product_q[v*COLUMNS+k][j] <= 23'($signed(bcast_plane_lane_q[k*16 +: 16]) * $signed(bcast_coef_vlane_q[(v*8+j)*8 +: 8]));
+          v4_product_q[v*COLUMNS+k][j] <= 23'($signed(bcast_plane_lane_q[v][k*16 +: 16]) * $signed(bcast_coef_vlane_q[(v*8+j)*8 +: 8]));
         end
       end
     end
