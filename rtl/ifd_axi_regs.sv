@@ -60,17 +60,17 @@ module ifd_axi_regs #(
   // handshake state
   logic write_ready_q;
   logic bvalid_q;
-  logic read_ready_q;
   logic rvalid_q;
   logic commit_q;
   logic write_fire;
   logic read_fire;
 
-  // a registered reset reaches the ports through one gate, so that they are low from its first cycle
+  // A write needs both valids before its readies rise, so they follow them by a cycle. The
+  // registered reset reaches the ports through one gate, so that they are low from its first cycle.
   assign s_axi_awready = write_ready_q & ~axi_reset;
   assign s_axi_wready = write_ready_q & ~axi_reset;
   assign s_axi_bvalid = bvalid_q & ~axi_reset;
-  assign s_axi_arready = read_ready_q & ~axi_reset;
+  assign s_axi_arready = ~rvalid_q & ~axi_reset;
   assign s_axi_rvalid = rvalid_q & ~axi_reset;
 
   assign write_fire = s_axi_awready & s_axi_awvalid & s_axi_wvalid;
@@ -180,10 +180,8 @@ module ifd_axi_regs #(
 
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
-      read_ready_q <= 1'b0;
       rvalid_q <= 1'b0;
     end else begin
-      read_ready_q <= s_axi_arvalid & ~read_ready_q & ~rvalid_q;
       if (read_fire) begin
         rvalid_q <= 1'b1;
       end else if (s_axi_rready) begin

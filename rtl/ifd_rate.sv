@@ -125,7 +125,7 @@ module ifd_rate (
   logic [12:0]      threshold2;
   logic [13:0]      threshold3;
   logic [13:0]      magnitude [16];
-  logic [13:0]      mag_q [16];
+  logic [13:0]      magnitude_q [16];
   logic [38:0]      bcast_step_bin_q;
   logic             p1_clk;
 
@@ -154,7 +154,7 @@ module ifd_rate (
   );
 
   always_ff @(posedge p1_clk) begin
-    mag_q <= magnitude;
+    magnitude_q <= magnitude;
     bcast_step_bin_q <= {threshold3, threshold2[12:0], threshold1[11:0]};
     p1_pair_q <= select_pair;
     p1_block_q <= block_index_q;
@@ -193,18 +193,18 @@ module ifd_rate (
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      if (mag_q[i] >= t3) begin
+      if (magnitude_q[i] >= t3) begin
         level_bin[i] = 2'd3;
-      end else if (mag_q[i] >= 14'(t2)) begin
+      end else if (magnitude_q[i] >= 14'(t2)) begin
         level_bin[i] = 2'd2;
-      end else if (mag_q[i] >= 14'(t1)) begin
+      end else if (magnitude_q[i] >= 14'(t1)) begin
         level_bin[i] = 2'd1;
       end else begin
         level_bin[i] = 2'd0;
       end
     end
     for (int g = 0; g < 4; g++) begin
-      satd_part[g] = 16'(mag_q[4*g]) + 16'(mag_q[4*g+1]) + 16'(mag_q[4*g+2]) + 16'(mag_q[4*g+3]);
+      satd_part[g] = 16'(magnitude_q[4*g]) + 16'(magnitude_q[4*g+1]) + 16'(magnitude_q[4*g+2]) + 16'(magnitude_q[4*g+3]);
     end
   end
 
