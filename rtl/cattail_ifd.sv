@@ -224,8 +224,8 @@ module cattail_ifd #(
   logic [3:0]   coef_h_phase;
   logic         coef_v_load;
   logic [3:0]   coef_v_phase;
-  logic [191:0] bcast_coef_h;
-  logic [191:0] bcast_coef_v;
+  logic [159:0] bcast_coef_h;
+  logic [159:0] bcast_coef_v;
   logic         hstep_valid;
   logic         hstep_first;
   logic [1:0]   hstep_type;

@@ -7,8 +7,8 @@ module ifd_coef (
   input  logic [3:0]   horizontal_phase,
   input  logic         vertical_load,
   input  logic [3:0]   vertical_phase,
-  output logic [191:0] bcast_coef_h_q,
-  output logic [191:0] bcast_coef_v_q
+  output logic [159:0] bcast_coef_h_q,
+  output logic [159:0] bcast_coef_v_q
 );
 
   // Subpel_Filters rows 0 to 2, AV1 Bitstream and Decoding Process Specification, section 7.11.3.4
@@ -69,13 +69,18 @@ module ifd_coef (
     }
   };
 
-  // every tap is even, so half taps fit 8 bits with sign
-  function automatic logic [191:0] half_taps(input logic [3:0] phase);
-    logic [191:0] taps;
-    for (int t = 0; t < 3; t++) begin
-      for (int k = 0; k < 8; k++) begin
-        taps[(t*8+k)*8 +: 8] = 8'(FILTER[t][phase][k] / 2);
+  // every tap is even, so half taps fit 8 bits with sign. regular and smooth
+  // taps 0 and 7 are zero at every phase and are left out: taps 1 to 6 of types
+  // 0 and 1 at bits 47:0 and 95:48, taps 0 to 7 of type 2 at bits 159:96
+  function automatic logic [159:0] half_taps(input logic [3:0] phase);
+    logic [159:0] taps;
+    for (int t = 0; t < 2; t++) begin
+      for (int k = 1; k < 7; k++) begin
+        taps[t*48 + (k-1)*8 +: 8] = 8'(FILTER[t][phase][k] / 2);
       end
+    end
+    for (int k = 0; k < 8; k++) begin
+      taps[96 + k*8 +: 8] = 8'(FILTER[2][phase][k] / 2);
     end
     return taps;
   endfunction

@@ -12,7 +12,7 @@ module ifd_hpass #(
   input  logic [3:0]              step_row,
   input  logic                    step_buffer,
   input  logic [149:0]            ref_data,
-  input  logic [191:0]            bcast_coef_h_q,
+  input  logic [159:0]            bcast_coef_h_q,
   output logic [1:0]              plane_write_enable,
   output logic                    plane_write_valid_q,
   output logic                    plane_write_buffer_q,
@@ -32,7 +32,7 @@ module ifd_hpass #(
   logic         s1_buffer_q;
 
   logic [149:0] row_q;
-  logic [191:0] bcast_coef_hlane_q;
+  logic [159:0] bcast_coef_hlane_q;
   logic         s2_valid_q;
   logic [1:0]   s2_type_q;
   logic [2:0]   s2_group_q;
@@ -206,9 +206,9 @@ module ifd_hpass #(
     end
     row_pixel[15] = '0;
     case (s2_type_q)
-      2'd0: type_taps = bcast_coef_hlane_q[63:0];
-      2'd1: type_taps = bcast_coef_hlane_q[127:64];
-      default: type_taps = bcast_coef_hlane_q[191:128];
+      2'd0: type_taps = {8'd0, bcast_coef_hlane_q[47:0], 8'd0};
+      2'd1: type_taps = {8'd0, bcast_coef_hlane_q[95:48], 8'd0};
+      default: type_taps = bcast_coef_hlane_q[159:96];
     endcase
   end
 

@@ -17,7 +17,7 @@ module ifd_vpass #(
   input  logic [11:0]               unit_lambda,
   input  logic [11:0]               unit_step,
   input  logic [7:0]                unit_tag,
-  input  logic [191:0]              bcast_coef_v_q,
+  input  logic [159:0]              bcast_coef_v_q,
   output logic [1:0]                plane_read_enable,
   output logic [6:0]                plane_read_address,
   input  logic [63:0]               plane_read_data0,
@@ -67,7 +67,7 @@ module ifd_vpass #(
   logic [3:0]             v3_row_q;
   logic [1:0]             v3_slot_q;
   logic [16*COLUMNS-1:0]  bcast_plane_lane_q [3];
-  logic [191:0]           bcast_coef_vlane_q;
+  logic [159:0]           bcast_coef_vlane_q;
 
   logic                   v4_valid_q;
   logic                   v4_first_q;
@@ -76,7 +76,6 @@ module ifd_vpass #(
   logic [2:0]             v4_group_q;
   logic [3:0]             v4_row_q;
   logic [1:0]             v4_slot_q;
-  logic [22:0]            v4_product_q [LANES][8];
 
   logic                   v5_valid_q;
   logic                   v5_first_q;
@@ -84,8 +83,7 @@ module ifd_vpass #(
   logic [1:0]             v5_type_q;
   logic [2:0]             v5_group_q;
   logic [3:0]             v5_row_q;
-  logic [22:0]            v5_chain_q [LANES][7];
-  logic [22:0]            v5_sum_q [LANES];
+  logic [22:0]            v5_sum [LANES];
 
   logic [63:0]            plane_word;
   logic [16*COLUMNS-1:0]  word_group [WORD_GROUPS];
@@ -237,7 +235,7 @@ module ifd_vpass #(
     bcast_coef_vlane_q <= bcast_coef_v_q;
   end
 
-  // products, lane v*COLUMNS+k filters column k with type v
+  // stage controls of the products and the filter
   always_ff @(posedge clk_v4) begin
     v4_first_q <= v3_first_q;
     v4_last_q <= v3_last_q;
@@ -245,28 +243,62 @@ module ifd_vpass #(
     v4_group_q <= v3_group_q;
     v4_row_q <= v3_row_q;
     v4_slot_q <= v3_slot_q;
-    for (int v = 0; v < 3; v++) begin
-      for (int k = 0; k < COLUMNS; k++) begin
-        for (int j = 0; j < 8; j++) begin
-          v4_product_q[v*COLUMNS+k][j] <= 23'($signed(bcast_plane_lane_q[v][k*16 +: 16]) * $signed(bcast_coef_vlane_q[(v*8+j)*8 +: 8]));
-        end
-      end
-    end
   end
 
-  // transposed filter, rounding constant of Round2(x, 10) enters at the tail
   always_ff @(posedge clk_v5) begin
     v5_first_q <= v4_first_q;
     v5_last_q <= v4_last_q;
     v5_type_q <= v4_type_q;
     v5_group_q <= v4_group_q;
     v5_row_q <= v4_row_q;
-    for (int l = 0; l < LANES; l++) begin
-      v5_sum_q[l] <= v4_product_q[l][7] + v5_chain_q[l][0];
-      for (int i = 0; i < 6; i++) begin
-        v5_chain_q[l][i] <= v4_product_q[l][6-i] + v5_chain_q[l][i+1];
+  end
+
+  // lane v*COLUMNS+k filters column k with type v
+  for (genvar v = 0; v < 3; v++) begin : g_type
+    for (genvar k = 0; k < COLUMNS; k++) begin : g_lane
+      logic [15:0] sample;
+      logic [22:0] sum_q;
+
+      assign sample = bcast_plane_lane_q[v][k*16 +: 16];
+      assign v5_sum[v*COLUMNS+k] = sum_q;
+
+      // transposed filter, rounding constant of Round2(x, 10) enters at the tail
+      if (v == 2) begin : g_eight
+        logic [22:0] product_q [8];
+        logic [22:0] chain_q [7];
+
+        always_ff @(posedge clk_v4) begin
+          for (int j = 0; j < 8; j++) begin
+            product_q[j] <= 23'($signed(sample) * $signed(bcast_coef_vlane_q[96 + j*8 +: 8]));
+          end
+        end
+
+        always_ff @(posedge clk_v5) begin
+          sum_q <= product_q[7] + chain_q[0];
+          for (int i = 0; i < 6; i++) begin
+            chain_q[i] <= product_q[6-i] + chain_q[i+1];
+          end
+          chain_q[6] <= product_q[0] + 23'd512;
+        end
+      end else begin : g_six
+        // regular and smooth taps 0 and 7 are zero at every phase
+        logic [22:0] product_q [1:6];
+        logic [22:0] chain_q [6];
+
+        always_ff @(posedge clk_v4) begin
+          for (int j = 1; j < 7; j++) begin
+            product_q[j] <= 23'($signed(sample) * $signed(bcast_coef_vlane_q[v*48 + (j-1)*8 +: 8]));
+          end
+        end
+
+        always_ff @(posedge clk_v5) begin
+          sum_q <= chain_q[0];
+          for (int i = 0; i < 5; i++) begin
+            chain_q[i] <= product_q[6-i] + chain_q[i+1];
+          end
+          chain_q[5] <= product_q[1] + 23'd512;
+        end
       end
-      v5_chain_q[l][6] <= v4_product_q[l][0] + 23'd512;
     end
   end
 
@@ -292,12 +324,12 @@ module ifd_vpass #(
     pred_row <= 3'(v5_row_q - 4'd7);
     pred_last <= v5_last_q;
     for (int l = 0; l < LANES; l++) begin
-      if (v5_sum_q[l][22]) begin
+      if (v5_sum[l][22]) begin
         pred_data[l*10 +: 10] <= 10'd0;
-      end else if (v5_sum_q[l][21:20] != 2'd0) begin
+      end else if (v5_sum[l][21:20] != 2'd0) begin
         pred_data[l*10 +: 10] <= 10'd1023;
       end else begin
-        pred_data[l*10 +: 10] <= v5_sum_q[l][19:10];
+        pred_data[l*10 +: 10] <= v5_sum[l][19:10];
       end
     end
     for (int k = 0; k < COLUMNS; k++) begin
