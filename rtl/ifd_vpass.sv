@@ -253,50 +253,68 @@ module ifd_vpass #(
     v5_row_q <= v4_row_q;
   end
 
+  // widths of the half taps over all phases, one hex digit a tap with tap 0
+  // lowest, zero where a tap is always zero
+  function automatic int tap_bits(input int filter, input int tap);
+    logic [31:0] digits;
+    case (filter)
+      0: digits = 32'h0247_8420;
+      1: digits = 32'h0256_8520;
+      default: digits = 32'h2457_8542;
+    endcase
+    return int'(digits[4*tap +: 4]);
+  endfunction
+
+  function automatic int tap_offset(input int filter, input int tap);
+    return (filter == 2) ? 96 + 8 * tap : 48 * filter + 8 * (tap - 1);
+  endfunction
+
   // lane v*COLUMNS+k filters column k with type v
   for (genvar v = 0; v < 3; v++) begin : g_type
     for (genvar k = 0; k < COLUMNS; k++) begin : g_lane
       logic [15:0] sample;
+      logic [22:0] product [8];
       logic [22:0] sum_q;
 
       assign sample = bcast_plane_lane_q[v][k*16 +: 16];
       assign v5_sum[v*COLUMNS+k] = sum_q;
 
+      for (genvar j = 0; j < 8; j++) begin : g_tap
+        if (tap_bits(v, j) == 0) begin : g_zero
+          assign product[j] = '0;
+        end else begin : g_product
+          localparam int BITS = tap_bits(v, j);
+          localparam int WIDTH = 15 + BITS;
+          logic [WIDTH-1:0] product_q;
+
+          always_ff @(posedge clk_v4) begin
+            product_q <= WIDTH'($signed(sample) * $signed(bcast_coef_vlane_q[tap_offset(v, j) +: BITS]));
+          end
+
+          assign product[j] = 23'($signed(product_q));
+        end
+      end
+
       // transposed filter, rounding constant of Round2(x, 10) enters at the tail
       if (v == 2) begin : g_eight
-        logic [22:0] product_q [8];
         logic [22:0] chain_q [7];
 
-        always_ff @(posedge clk_v4) begin
-          for (int j = 0; j < 8; j++) begin
-            product_q[j] <= 23'($signed(sample) * $signed(bcast_coef_vlane_q[96 + j*8 +: 8]));
-          end
-        end
-
         always_ff @(posedge clk_v5) begin
-          sum_q <= product_q[7] + chain_q[0];
+          sum_q <= product[7] + chain_q[0];
           for (int i = 0; i < 6; i++) begin
-            chain_q[i] <= product_q[6-i] + chain_q[i+1];
+            chain_q[i] <= product[6-i] + chain_q[i+1];
           end
-          chain_q[6] <= product_q[0] + 23'd512;
+          chain_q[6] <= product[0] + 23'd512;
         end
       end else begin : g_six
-        // regular and smooth taps 0 and 7 are zero at every phase
-        logic [22:0] product_q [1:6];
         logic [22:0] chain_q [6];
-
-        always_ff @(posedge clk_v4) begin
-          for (int j = 1; j < 7; j++) begin
-            product_q[j] <= 23'($signed(sample) * $signed(bcast_coef_vlane_q[v*48 + (j-1)*8 +: 8]));
-          end
-        end
 
         always_ff @(posedge clk_v5) begin
           sum_q <= chain_q[0];
           for (int i = 0; i < 5; i++) begin
-            chain_q[i] <= product_q[6-i] + chain_q[i+1];
+            chain_q[i] <= product[6-i] + chain_q[i+1];
           end
-          chain_q[5] <= product_q[1] + 23'd512;
+          chain_q[5] <= product[1] + 23'd512;
         end
       end
     end
