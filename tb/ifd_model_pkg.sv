@@ -117,194 +117,240 @@ package ifd_model_pkg;
     logic [63:0] word;
   endclass
 
-  function automatic int round2(int value, int bits);
-    return (value + (1 << (bits - 1))) >>> bits;
-  endfunction
+  // the model lives in a class so that simulators compile each function once
+  class ifd_model;
 
-  function automatic int clip_pixel(int value);
-    if (value < 0)
+    static function int round2(int value, int bits);
+      return (value + (1 << (bits - 1))) >>> bits;
+    endfunction
+
+    static function int clip_pixel(int value);
+      if (value < 0)
+        return 0;
+      if (value > 1023)
+        return 1023;
+      return value;
+    endfunction
+
+    static function int rate_reset_entry(int index);
+      int band;
+      int level;
+      int run;
+      band = index / 16;
+      level = (index / 4) % 4;
+      run = index % 4;
+      if (level == 0)
+        return 1;
+      return 4 * level + 2 + band + run;
+    endfunction
+
+    static function void reset_table(output rate_table_t rates);
+      for (int t = 0; t < 48; t++)
+        rates[t] = rate_reset_entry(t);
+    endfunction
+
+    static function logic [63:0] decision_word(int tag, int pair, int cost, int satd, int rate);
+      logic [63:0] word;
+      word[7:0] = tag[7:0];
+      word[11:8] = pair[3:0];
+      word[32:12] = cost[20:0];
+      word[51:33] = satd[18:0];
+      word[63:52] = rate[11:0];
+      return word;
+    endfunction
+
+    // horizontal pass of one filter type
+    static function void horizontal_pass(ifd_unit unit, int filter, output int mid [15][8]);
+      for (int y = 0; y < 15; y++)
+        for (int x = 0; x < 8; x++) begin
+          int sum;
+          sum = 0;
+          for (int k = 0; k < 8; k++)
+            sum += FILTER_TAP[filter][unit.hphase][k] * unit.ref_pixel[y][x + k];
+          mid[y][x] = round2(sum, 3);
+        end
+    endfunction
+
+    // vertical pass of one filter type
+    static function void vertical_pass(int mid [15][8], int filter, int phase, output int pred [8][8]);
+      for (int y = 0; y < 8; y++)
+        for (int x = 0; x < 8; x++) begin
+          int sum;
+          sum = 0;
+          for (int k = 0; k < 8; k++)
+            sum += FILTER_TAP[filter][phase][k] * mid[y + k][x];
+          pred[y][x] = clip_pixel(round2(sum, 11));
+        end
+    endfunction
+
+    static function void predict(ifd_unit unit, int pair, output int pred [8][8]);
+      int mid [15][8];
+      horizontal_pass(unit, pair % 3, mid);
+      vertical_pass(mid, pair / 3, unit.vphase, pred);
+    endfunction
+
+    static function int level_bin(int magnitude, int step);
+      int t1;
+      int t2;
+      int t3;
+      t1 = (step + 1) >> 1;
+      t2 = step + t1;
+      t3 = 2 * step + t1;
+      if (magnitude < t1)
+        return 0;
+      if (magnitude < t2)
+        return 1;
+      if (magnitude < t3)
+        return 2;
+      return 3;
+    endfunction
+
+    // SATD and rate of one 8x8 residual
+    static function void measure(int residual [8][8], int step, rate_table_t rates,
+                                    output int satd, output int rate);
+      satd = 0;
+      rate = 0;
+      for (int by = 0; by < 2; by++)
+        for (int bx = 0; bx < 2; bx++) begin
+          int coef [16];
+          int total;
+          int run;
+
+          total = 0;
+          for (int u = 0; u < 4; u++)
+            for (int v = 0; v < 4; v++) begin
+              int sum;
+              sum = 0;
+              for (int i = 0; i < 4; i++)
+                for (int j = 0; j < 4; j++)
+                  sum += WALSH[u][i] * WALSH[v][j] * residual[4 * by + i][4 * bx + j];
+              coef[4 * u + v] = sum;
+              total += (sum < 0) ? -sum : sum;
+            end
+          satd += round2(total, 1);
+
+          run = 0;
+          for (int n = 0; n < 16; n++) begin
+            int position;
+            int magnitude;
+            int band;
+            int level;
+            position = ZIGZAG[n];
+            magnitude = (coef[position] < 0) ? -coef[position] : coef[position];
+            band = (position == 0) ? 0 : ((position / 4 + position % 4) <= 2) ? 1 : 2;
+            level = level_bin(magnitude, step);
+            rate += rates[16 * band + 4 * level + run];
+            if (level == 0)
+              run = (run < 3) ? run + 1 : 3;
+            else
+              run = 0;
+          end
+        end
+    endfunction
+
+    static function ifd_result evaluate(ifd_unit unit, rate_table_t rates);
+      ifd_result result;
+      int mid [3][15][8];
+      result = new();
+
+      for (int h = 0; h < 3; h++)
+        horizontal_pass(unit, h, mid[h]);
+
+      result.pair = 0;
+      for (int pair = 0; pair < 9; pair++) begin
+        int pred [8][8];
+        int residual [8][8];
+        vertical_pass(mid[pair % 3], pair / 3, unit.vphase, pred);
+        for (int y = 0; y < 8; y++)
+          for (int x = 0; x < 8; x++)
+            residual[y][x] = unit.src_pixel[y][x] - pred[y][x];
+        measure(residual, unit.step, rates, result.satd[pair], result.rate[pair]);
+        result.cost[pair] = result.satd[pair] + ((unit.lambda * result.rate[pair]) >> 4);
+        if (result.cost[pair] < result.cost[result.pair])
+          result.pair = pair;
+      end
+
+      result.word = decision_word(unit.tag, result.pair, result.cost[result.pair],
+                                  result.satd[result.pair], result.rate[result.pair]);
+      return result;
+    endfunction
+
+    // pairs that share the lowest cost
+    static function int tied_pairs(ifd_result result);
+      int count;
+      count = 0;
+      for (int pair = 0; pair < 9; pair++)
+        if (result.cost[pair] == result.cost[result.pair])
+          count++;
+      return count;
+    endfunction
+
+    // a tie that the pipeline meets in the other order: a higher index completes first
+    static function bit tie_against_order(ifd_result result);
+      for (int n = 0; n < 9; n++) begin
+        int pair;
+        pair = COMPLETION_ORDER[n];
+        if (result.cost[pair] == result.cost[result.pair])
+          return pair != result.pair;
+      end
       return 0;
-    if (value > 1023)
-      return 1023;
-    return value;
+    endfunction
+
+    // every row of taps sums to 128
+    static function bit taps_sum_to_128();
+      for (int t = 0; t < 3; t++)
+        for (int p = 0; p < 16; p++) begin
+          int sum;
+          sum = 0;
+          for (int k = 0; k < 8; k++)
+            sum += FILTER_TAP[t][p][k];
+          if (sum != 128)
+            return 0;
+        end
+      return 1;
+    endfunction
+
+  endclass
+
+  // package-level entry points
+  function automatic int round2(int value, int bits);
+    return ifd_model::round2(value, bits);
   endfunction
 
   function automatic int rate_reset_entry(int index);
-    int band;
-    int level;
-    int run;
-    band = index / 16;
-    level = (index / 4) % 4;
-    run = index % 4;
-    if (level == 0)
-      return 1;
-    return 4 * level + 2 + band + run;
+    return ifd_model::rate_reset_entry(index);
   endfunction
 
   function automatic void reset_table(output rate_table_t rates);
-    for (int t = 0; t < 48; t++)
-      rates[t] = rate_reset_entry(t);
+    ifd_model::reset_table(rates);
   endfunction
 
   function automatic logic [63:0] decision_word(int tag, int pair, int cost, int satd, int rate);
-    logic [63:0] word;
-    word[7:0] = tag[7:0];
-    word[11:8] = pair[3:0];
-    word[32:12] = cost[20:0];
-    word[51:33] = satd[18:0];
-    word[63:52] = rate[11:0];
-    return word;
+    return ifd_model::decision_word(tag, pair, cost, satd, rate);
   endfunction
 
-  // horizontal pass of one filter type
   function automatic void horizontal_pass(ifd_unit unit, int filter, output int mid [15][8]);
-    for (int y = 0; y < 15; y++)
-      for (int x = 0; x < 8; x++) begin
-        int sum;
-        sum = 0;
-        for (int k = 0; k < 8; k++)
-          sum += FILTER_TAP[filter][unit.hphase][k] * unit.ref_pixel[y][x + k];
-        mid[y][x] = round2(sum, 3);
-      end
-  endfunction
-
-  // vertical pass of one filter type
-  function automatic void vertical_pass(int mid [15][8], int filter, int phase, output int pred [8][8]);
-    for (int y = 0; y < 8; y++)
-      for (int x = 0; x < 8; x++) begin
-        int sum;
-        sum = 0;
-        for (int k = 0; k < 8; k++)
-          sum += FILTER_TAP[filter][phase][k] * mid[y + k][x];
-        pred[y][x] = clip_pixel(round2(sum, 11));
-      end
+    ifd_model::horizontal_pass(unit, filter, mid);
   endfunction
 
   function automatic void predict(ifd_unit unit, int pair, output int pred [8][8]);
-    int mid [15][8];
-    horizontal_pass(unit, pair % 3, mid);
-    vertical_pass(mid, pair / 3, unit.vphase, pred);
-  endfunction
-
-  function automatic int level_bin(int magnitude, int step);
-    int t1;
-    int t2;
-    int t3;
-    t1 = (step + 1) >> 1;
-    t2 = step + t1;
-    t3 = 2 * step + t1;
-    if (magnitude < t1)
-      return 0;
-    if (magnitude < t2)
-      return 1;
-    if (magnitude < t3)
-      return 2;
-    return 3;
-  endfunction
-
-  // SATD and rate of one 8x8 residual
-  function automatic void measure(int residual [8][8], int step, rate_table_t rates,
-                                  output int satd, output int rate);
-    satd = 0;
-    rate = 0;
-    for (int by = 0; by < 2; by++)
-      for (int bx = 0; bx < 2; bx++) begin
-        int coef [16];
-        int total;
-        int run;
-
-        total = 0;
-        for (int u = 0; u < 4; u++)
-          for (int v = 0; v < 4; v++) begin
-            int sum;
-            sum = 0;
-            for (int i = 0; i < 4; i++)
-              for (int j = 0; j < 4; j++)
-                sum += WALSH[u][i] * WALSH[v][j] * residual[4 * by + i][4 * bx + j];
-            coef[4 * u + v] = sum;
-            total += (sum < 0) ? -sum : sum;
-          end
-        satd += round2(total, 1);
-
-        run = 0;
-        for (int n = 0; n < 16; n++) begin
-          int position;
-          int magnitude;
-          int band;
-          int level;
-          position = ZIGZAG[n];
-          magnitude = (coef[position] < 0) ? -coef[position] : coef[position];
-          band = (position == 0) ? 0 : ((position / 4 + position % 4) <= 2) ? 1 : 2;
-          level = level_bin(magnitude, step);
-          rate += rates[16 * band + 4 * level + run];
-          if (level == 0)
-            run = (run < 3) ? run + 1 : 3;
-          else
-            run = 0;
-        end
-      end
+    ifd_model::predict(unit, pair, pred);
   endfunction
 
   function automatic ifd_result evaluate(ifd_unit unit, rate_table_t rates);
-    ifd_result result;
-    int mid [3][15][8];
-    result = new();
-
-    for (int h = 0; h < 3; h++)
-      horizontal_pass(unit, h, mid[h]);
-
-    result.pair = 0;
-    for (int pair = 0; pair < 9; pair++) begin
-      int pred [8][8];
-      int residual [8][8];
-      vertical_pass(mid[pair % 3], pair / 3, unit.vphase, pred);
-      for (int y = 0; y < 8; y++)
-        for (int x = 0; x < 8; x++)
-          residual[y][x] = unit.src_pixel[y][x] - pred[y][x];
-      measure(residual, unit.step, rates, result.satd[pair], result.rate[pair]);
-      result.cost[pair] = result.satd[pair] + ((unit.lambda * result.rate[pair]) >> 4);
-      if (result.cost[pair] < result.cost[result.pair])
-        result.pair = pair;
-    end
-
-    result.word = decision_word(unit.tag, result.pair, result.cost[result.pair],
-                                result.satd[result.pair], result.rate[result.pair]);
-    return result;
+    return ifd_model::evaluate(unit, rates);
   endfunction
 
-  // pairs that share the lowest cost
   function automatic int tied_pairs(ifd_result result);
-    int count;
-    count = 0;
-    for (int pair = 0; pair < 9; pair++)
-      if (result.cost[pair] == result.cost[result.pair])
-        count++;
-    return count;
+    return ifd_model::tied_pairs(result);
   endfunction
 
-  // a tie that the pipeline meets in the other order: a higher index completes first
   function automatic bit tie_against_order(ifd_result result);
-    for (int n = 0; n < 9; n++) begin
-      int pair;
-      pair = COMPLETION_ORDER[n];
-      if (result.cost[pair] == result.cost[result.pair])
-        return pair != result.pair;
-    end
-    return 0;
+    return ifd_model::tie_against_order(result);
   endfunction
 
-  // every row of taps sums to 128
   function automatic bit taps_sum_to_128();
-    for (int t = 0; t < 3; t++)
-      for (int p = 0; p < 16; p++) begin
-        int sum;
-        sum = 0;
-        for (int k = 0; k < 8; k++)
-          sum += FILTER_TAP[t][p][k];
-        if (sum != 128)
-          return 0;
-      end
-    return 1;
+    return ifd_model::taps_sum_to_128();
   endfunction
 
 endpackage
