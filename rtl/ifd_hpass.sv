@@ -41,13 +41,12 @@ module ifd_hpass #(
 
   logic         s3_valid_q;
   logic [9:0]   s3_pixel_q [COLUMNS][8];
-  logic [7:0]   s3_tap_q [8];
   logic [6:0]   s3_address_q;
   logic [1:0]   s3_position_q;
   logic         s3_buffer_q;
 
   logic         s4_valid_q;
-  logic [17:0]  s4_product_q [COLUMNS][8];
+  logic [17:0]  s4_product [COLUMNS][8];
   logic [6:0]   s4_address_q;
   logic [1:0]   s4_position_q;
   logic         s4_buffer_q;
@@ -65,7 +64,10 @@ module ifd_hpass #(
   logic         s6_buffer_q;
 
   logic [9:0]   row_pixel [16];
+  // each tap register takes only the low bits that its width needs
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]  type_taps;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]   s2_column;
   logic [LANE_BITS-1:0] s6_samples;
   logic [17:0]  s6_sum [COLUMNS];
@@ -220,21 +222,38 @@ module ifd_hpass #(
         s3_pixel_q[c][k] <= row_pixel[4'(s2_column) + 4'(c) + 4'(k)];
       end
     end
-    for (int k = 0; k < 8; k++) begin
-      s3_tap_q[k] <= type_taps[k*8 +: 8];
-    end
     s3_address_q <= 7'(30 * s2_type_q) + 7'(2 * s2_row_q) + 7'(s2_column[2]);
     s3_position_q <= s2_column[1:0];
     s3_buffer_q <= s2_buffer_q;
   end
 
-  // products
-  always_ff @(posedge clk_s4) begin
-    for (int c = 0; c < COLUMNS; c++) begin
-      for (int k = 0; k < 8; k++) begin
-        s4_product_q[c][k] <= 18'($signed({1'b0, s3_pixel_q[c][k]}) * $signed(s3_tap_q[k]));
+  // widths of the half taps over all phases and types, one hex digit a tap
+  // with tap 0 lowest
+  localparam logic [31:0] TAP_DIGITS = 32'h2457_8542;
+
+  // taps and products, each of its own width
+  for (genvar k = 0; k < 8; k++) begin : g_tap
+    localparam int BITS = int'(TAP_DIGITS[4*k +: 4]);
+    localparam int WIDTH = 10 + BITS;
+    logic [BITS-1:0]  tap_q;
+    logic [WIDTH-1:0] product_q [COLUMNS];
+
+    always_ff @(posedge clk_s3) begin
+      tap_q <= type_taps[k*8 +: BITS];
+    end
+
+    always_ff @(posedge clk_s4) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        product_q[c] <= WIDTH'($signed({1'b0, s3_pixel_q[c][k]}) * $signed(tap_q));
       end
     end
+
+    for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+      assign s4_product[c][k] = 18'($signed(product_q[c]));
+    end
+  end
+
+  always_ff @(posedge clk_s4) begin
     s4_address_q <= s3_address_q;
     s4_position_q <= s3_position_q;
     s4_buffer_q <= s3_buffer_q;
@@ -243,10 +262,10 @@ module ifd_hpass #(
   // adder tree, rounding constant of Round2(x, 2) on the half taps in the first pair
   always_ff @(posedge clk_s5) begin
     for (int c = 0; c < COLUMNS; c++) begin
-      s5_pair_q[c][0] <= s4_product_q[c][0] + s4_product_q[c][1] + 18'd2;
-      s5_pair_q[c][1] <= s4_product_q[c][2] + s4_product_q[c][3];
-      s5_pair_q[c][2] <= s4_product_q[c][4] + s4_product_q[c][5];
-      s5_pair_q[c][3] <= s4_product_q[c][6] + s4_product_q[c][7];
+      s5_pair_q[c][0] <= s4_product[c][0] + s4_product[c][1] + 18'd2;
+      s5_pair_q[c][1] <= s4_product[c][2] + s4_product[c][3];
+      s5_pair_q[c][2] <= s4_product[c][4] + s4_product[c][5];
+      s5_pair_q[c][3] <= s4_product[c][6] + s4_product[c][7];
     end
     s5_address_q <= s4_address_q;
     s5_position_q <= s4_position_q;
