@@ -61,6 +61,10 @@ module cattail_ifd_tb;
   unit_maker maker;
   int mid_lowest;
   int mid_highest;
+  int prediction_lowest;
+  int prediction_highest;
+  int first_transfer_wait;
+  int commit_ones_seen;
   bit phase_seen [256];
   longint cycle;
   int errors;
@@ -297,6 +301,15 @@ module cattail_ifd_tb;
       entry_cycle[entered] = cycle;
       phase_seen[16 * units[entered].vphase + units[entered].hphase] = 1;
       horizontal_pass(units[entered], 2, mid);
+      if (test_name == "extremes") begin
+        int lowest;
+        int highest;
+        ifd_model::unclipped_range(units[entered], lowest, highest);
+        if (lowest < prediction_lowest)
+          prediction_lowest = lowest;
+        if (highest > prediction_highest)
+          prediction_highest = highest;
+      end
       foreach (mid[y, x]) begin
         if (mid[y][x] < mid_lowest)
           mid_lowest = mid[y][x];
@@ -378,6 +391,10 @@ module cattail_ifd_tb;
       fail("bench receiver held dec_ready low for more than 512 cycles");
 
     // input transfers
+    if (first_offer_cycle >= 0
+        && (first_offer_pending[0] || first_offer_pending[1] || first_offer_pending[2])
+        && cycle - first_offer_cycle > first_transfer_wait)
+      first_transfer_wait = int'(cycle - first_offer_cycle);
     if (desc_valid && desc_ready === 1'b1) begin
       desc_next++;
       first_offer_pending[0] = 0;
@@ -831,6 +848,7 @@ module cattail_ifd_tb;
         fail($sformatf("CONTROL read %h response %b", data, response));
       if (reads > limit)
         fail("COMMIT did not clear");
+      commit_ones_seen += int'(data[0]);
     end while (data[0]);
     versions[versions.size() - 1].done_cycle = cycle;
     repeat (2) begin
@@ -1155,6 +1173,34 @@ module cattail_ifd_tb;
       expect_read(ADDR_RATE0 + 12'(4 * n), expected_register(ADDR_RATE0 + 12'(4 * n)),
                   RESP_OKAY);
 
+    // address and data offered apart are not taken until both are there
+    for (int order = 0; order < 2; order++) begin
+      s_axi_awaddr = ADDR_RATE0 + 12'h01c;
+      s_axi_wdata = 32'h2a2a_2a2a;
+      s_axi_wstrb = 4'hf;
+      s_axi_awvalid = (order == 0);
+      s_axi_wvalid = (order == 1);
+      s_axi_bready = 1;
+      repeat (4) begin
+        axi_edge();
+        if (seen_awready === 1'b1 || seen_wready === 1'b1)
+          fail("write taken before both address and data were offered");
+      end
+      s_axi_awvalid = 1;
+      s_axi_wvalid = 1;
+      do
+        axi_edge();
+      while (seen_awready !== 1'b1);
+      apply_write(ADDR_RATE0 + 12'h01c, 32'h2a2a_2a2a, 4'hf, RESP_OKAY);
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+      axi_edge();
+      if (seen_bvalid !== 1'b1 || seen_bresp !== 2'(RESP_OKAY))
+        fail("no response to a write offered apart");
+      s_axi_bready = 0;
+      expect_read(ADDR_RATE0 + 12'h01c, 32'h2a2a_2a2a, RESP_OKAY);
+    end
+
     // CONTROL: only bit 0 is kept, and writing 0 does nothing
     expect_write(ADDR_CONTROL, 32'hffff_fffe, 4'hf, RESP_OKAY);
     expect_read(ADDR_CONTROL, 32'h0, RESP_OKAY);
@@ -1246,8 +1292,12 @@ module cattail_ifd_tb;
     wait_drained(units_total * 400);
     $display("extremes: sharp intermediate from %0d to %0d, %0d ties, %0d against the completion order",
              mid_lowest, mid_highest, ties_seen, ties_against_order);
+    $display("extremes: predictions before the clip from %0d to %0d", prediction_lowest,
+             prediction_highest);
     if (mid_lowest != -7161 || mid_highest != 23529)
       fail("the intermediate range was not reached at both ends");
+    if (prediction_lowest >= 0 || prediction_highest <= 1023)
+      fail("no prediction was clipped at one of the ends");
     foreach (phase_seen[i])
       if (!phase_seen[i])
         fail($sformatf("phase pair %0d/%0d not covered", i % 16, i / 16));
@@ -1307,6 +1357,10 @@ module cattail_ifd_tb;
     resets_done = 0;
     mid_lowest = 0;
     mid_highest = 0;
+    prediction_lowest = 0;
+    prediction_highest = 0;
+    first_transfer_wait = 0;
+    commit_ones_seen = 0;
     axi_reset_q = 0;
     axi_edges = 0;
     write_outstanding = 0;
@@ -1330,9 +1384,13 @@ module cattail_ifd_tb;
     scan_en = 0;
     scan_in = '0;
     axi_idle();
-    repeat (6)
-      axi_edge();
-    axi_rst_n = 1;
+    fork
+      begin
+        repeat (6)
+          axi_edge();
+        axi_rst_n = 1;
+      end
+    join_none
 
     case (test_name)
       "workload": run_workload();
@@ -1354,6 +1412,8 @@ module cattail_ifd_tb;
                      discarded));
     $display("%s: %0d decisions checked, %0d units discarded by resets, %0d ties, %0d cycles",
              test_name, decided, discarded, ties_seen, cycle);
+    $display("%s: first transfers after a core reset waited at most %0d cycles, COMMIT read 1 %0d times",
+             test_name, first_transfer_wait, commit_ones_seen);
     $display("BENCH PASS");
     $finish;
   end

@@ -183,6 +183,30 @@ package ifd_model_pkg;
         end
     endfunction
 
+    // lowest and highest prediction of any pair before the clip
+    static function void unclipped_range(ifd_unit unit, output int lowest, output int highest);
+      int mid [15][8];
+      lowest = 0;
+      highest = 0;
+      for (int h = 0; h < 3; h++) begin
+        horizontal_pass(unit, h, mid);
+        for (int v = 0; v < 3; v++)
+          for (int y = 0; y < 8; y++)
+            for (int x = 0; x < 8; x++) begin
+              int sum;
+              int value;
+              sum = 0;
+              for (int k = 0; k < 8; k++)
+                sum += FILTER_TAP[v][unit.vphase][k] * mid[y + k][x];
+              value = round2(sum, 11);
+              if (value < lowest)
+                lowest = value;
+              if (value > highest)
+                highest = value;
+            end
+      end
+    endfunction
+
     static function void predict(ifd_unit unit, int pair, output int pred [8][8]);
       int mid [15][8];
       horizontal_pass(unit, pair % 3, mid);
