@@ -304,20 +304,21 @@ module ifd_sched #(
     vread_slot_q <= v_started ? vread_slot_q : vprep_slot_q;
   end
 
-  // plane word checks at the ports
-  function automatic int last_write(input logic [1:0] word_type, input logic [3:0] word_row, input int word);
-    return int'(word_row) * ROW_STEPS + int'(word_type) * GROUPS + (word + 1) * WORD_GROUPS - 1;
-  endfunction
+  // plane word checks at the ports, with the index of the last write of the
+  // word now read and of the last read of the word now written
+  logic [9:0] read_word_last_write;
+  logic [9:0] write_word_last_read;
 
-  function automatic int last_read(input logic [6:0] address);
-    return (int'(address) / 30) * 15 * GROUPS + ((int'(address) % 2 + 1) * WORD_GROUPS - 1) * 15 + (int'(address) % 30) / 2;
-  endfunction
+  assign read_word_last_write = 10'(int'(vread_row_q) * ROW_STEPS + int'(vread_type_q) * GROUPS +
+                                    (int'(vread_group_q) / WORD_GROUPS + 1) * WORD_GROUPS - 1);
+  assign write_word_last_read = 10'((int'(plane_write_address) / 30) * 15 * GROUPS +
+                                    ((int'(plane_write_address) % 2 + 1) * WORD_GROUPS - 1) * 15 +
+                                    (int'(plane_write_address) % 30) / 2);
 
   read_after_write: assert property (@(posedge clk) disable iff (reset)
     !(run && vread_valid_q) ||
       ((w_unit_q - vread_unit_q) inside {2'd1, 2'd2}) ||
-      ((w_unit_q == vread_unit_q) &&
-       (int'(w_count_q) > last_write(vread_type_q, vread_row_q, int'(vread_group_q) / WORD_GROUPS))))
+      ((w_unit_q == vread_unit_q) && (10'(w_count_q) > read_word_last_write)))
     else $error("plane word read before its last write");
 
   // reads of the previous unit in the buffer, made before this edge
@@ -326,9 +327,9 @@ module ifd_sched #(
       (plane_write_buffer == w_unit_q[0]) &&
       ((v_unit_q - w_unit_q == 2'd0) ||
        ((v_unit_q - w_unit_q == 2'd3) && (v_started || !vread_valid_q)) ||
-       ((v_unit_q - w_unit_q == 2'd3) && (UNIT_STEPS - 1 > last_read(plane_write_address))) ||
+       ((v_unit_q - w_unit_q == 2'd3) && (10'(UNIT_STEPS - 1) > write_word_last_read)) ||
        ((v_unit_q - w_unit_q == 2'd2) && v_started &&
-        (int'(v_index_q) - int'(vread_valid_q) > last_read(plane_write_address)))))
+        (10'(v_index_q) - 10'(vread_valid_q) > write_word_last_read))))
     else $error("plane word written before its last read");
 
 endmodule

@@ -7,8 +7,7 @@ module ifd_sram_32x46 (
   output logic [45:0] read_data,
   input  logic        write_enable,
   input  logic [4:0]  write_address,
-  input  logic [45:0] write_data,
-  input  logic [45:0] write_mask
+  input  logic [45:0] write_data
 );
 
   logic read_active;
@@ -26,7 +25,7 @@ module ifd_sram_32x46 (
     .raddr_in  (read_address),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
-    .wmask_in  (write_mask),
+    .wmask_in  ('1),
     .rdata_out (read_data)
   );
 

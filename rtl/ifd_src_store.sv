@@ -21,7 +21,6 @@ module ifd_src_store (
   logic        release_window;
   logic [45:0] read_word [2];
   logic [45:0] write_word [2];
-  logic [45:0] write_mask [2];
   logic        clk_control;
 
   assign write_enable = run & write_valid;
@@ -57,8 +56,6 @@ module ifd_src_store (
   // row bits 45:0 and 79:46 in macros 0 and 1
   assign write_word[0] = write_data[45:0];
   assign write_word[1] = {12'd0, write_data[79:46]};
-  assign write_mask[0] = '1;
-  assign write_mask[1] = {12'd0, 34'h3_ffff_ffff};
 
   ifd_sram_32x46 u_src_mem0 (
     .clk           (clk),
@@ -69,8 +66,7 @@ module ifd_src_store (
     .read_data     (read_word[0]),
     .write_enable  (write_enable),
     .write_address (write_address_q),
-    .write_data    (write_word[0]),
-    .write_mask    (write_mask[0])
+    .write_data    (write_word[0])
   );
 
   ifd_sram_32x46 u_src_mem1 (
@@ -82,8 +78,7 @@ module ifd_src_store (
     .read_data     (read_word[1]),
     .write_enable  (write_enable),
     .write_address (write_address_q),
-    .write_data    (write_word[1]),
-    .write_mask    (write_mask[1])
+    .write_data    (write_word[1])
   );
 
   assign read_data = {read_word[1][33:0], read_word[0]};
