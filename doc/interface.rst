@@ -244,12 +244,13 @@ AXI4-Lite slave
 ---------------
 
 The slave handles one write and one read at a time, and they are independent. A write
-is accepted when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high and no write
-response is waiting. Then ``s_axi_awready`` and ``s_axi_wready`` are high together for
-one cycle, and ``s_axi_bvalid`` follows in the next cycle and holds until
-``s_axi_bready``. A read is accepted when ``s_axi_arvalid`` is high and no read data is
-waiting, and ``s_axi_rvalid`` follows in the next cycle and holds until
-``s_axi_rready``. Address bits 1:0 are ignored.
+is taken once ``s_axi_awvalid`` and ``s_axi_wvalid`` have both been seen high and no
+write response is waiting. ``s_axi_awready`` and ``s_axi_wready`` then rise together in
+the next cycle, for one cycle, because every ready comes from a register.
+``s_axi_bvalid`` follows in the cycle after the transfer and holds until
+``s_axi_bready``. ``s_axi_arready`` is high whenever no read data is waiting, so a read
+is taken in the cycle in which ``s_axi_arvalid`` rises, and ``s_axi_rvalid`` follows in
+the next cycle and holds until ``s_axi_rready``. Address bits 1:0 are ignored.
 
 Write strobes select the bytes that a write changes. An access to an address outside the
 map, and a write to a read-only register, returns SLVERR (``2'b10``) and changes

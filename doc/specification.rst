@@ -70,7 +70,9 @@ sign (magnitude at most 16368). The SATD of a pair is::
 
     SATD = sum over the four blocks of Round2(sum_{u,v} |c[u][v]|, 1)
 
-which fits 19 bits (at most 523,776, and by Parseval's relation at most 130,944).
+which fits 19 bits (at most 523,776, and by Parseval's relation at most 130,944). Every
+coefficient of a block has the parity of the sum of its residuals, so the sum of the 16
+magnitudes is even and the rounding by 1 is exact.
 
 Rate
 ~~~~
