@@ -141,6 +141,7 @@ module cattail_ifd_tb;
   int ready_low_run;
   int reset_left;
   bit core_reset_q;
+  bit ready_q;
   int power_up_edges;
   bit held_valid;
   logic [63:0] held_word;
@@ -365,7 +366,11 @@ module cattail_ifd_tb;
     if (!core_reset_q && power_up_edges > 8) begin
       if ($isunknown({desc_ready, ref_ready, src_ready, dec_valid}))
         fail("unknown ready or dec_valid after reset");
+      if (!ready_q && {desc_ready, ref_ready, src_ready} !== 3'b000)
+        fail($sformatf("input readies %b high in a cycle after dec_ready was low", {desc_ready,
+                       ref_ready, src_ready}));
     end
+    ready_q = dec_ready;
 
     // decision port
     if (power_up_edges > 8 && !core_reset_q) begin
@@ -492,7 +497,7 @@ module cattail_ifd_tb;
       end else if (desc_next < units_total && offer(0, forced)) begin
         ensure_unit(desc_next);
         desc_valid <= 1;
-        desc_data <= units[desc_next].descriptor();
+        desc_data <= units[desc_next].descriptor() | {24'(core_random.below(1 << 24)), 40'h0};
         if (forced) begin
           first_offer_pending[0] = 1;
           first_offer_cycle = cycle;
@@ -1349,6 +1354,7 @@ module cattail_ifd_tb;
     ready_low_left = 0;
     ready_low_run = 0;
     core_reset_q = 0;
+    ready_q = 1;
     power_up_edges = 0;
     held_valid = 0;
     first_offer_cycle = -1;
