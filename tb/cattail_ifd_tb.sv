@@ -554,6 +554,8 @@ module cattail_ifd_tb;
   logic [1:0] held_rresp;
   bit held_bvalid;
   bit held_rvalid;
+  bit both_valid_q;
+  bit write_ready_q;
   logic seen_awready;
   logic seen_wready;
   logic seen_bvalid;
@@ -575,6 +577,12 @@ module cattail_ifd_tb;
         fail("unknown AXI ready or valid");
       if (s_axi_awready !== s_axi_wready)
         fail("awready and wready differ");
+      if (s_axi_awready && !both_valid_q)
+        fail("write readies high without both valids in the cycle before");
+      if (s_axi_awready && write_ready_q)
+        fail("write readies high for more than one cycle");
+      if (s_axi_rvalid === 1'b0 && s_axi_arready !== 1'b1)
+        fail("arready low with no read data waiting");
       if (s_axi_bvalid && write_outstanding == 0)
         fail("bvalid with no write outstanding");
       if (s_axi_rvalid && read_outstanding == 0)
@@ -600,6 +608,8 @@ module cattail_ifd_tb;
     held_bvalid = !axi_reset_q && s_axi_bvalid === 1'b1 && !s_axi_bready;
     held_bresp = s_axi_bresp;
     held_rvalid = !axi_reset_q && s_axi_rvalid === 1'b1 && !s_axi_rready;
+    both_valid_q = s_axi_awvalid && s_axi_wvalid;
+    write_ready_q = s_axi_awready === 1'b1;
     held_rdata = s_axi_rdata;
     held_rresp = s_axi_rresp;
     axi_reset_q = !axi_rst_n;
@@ -1373,6 +1383,8 @@ module cattail_ifd_tb;
     read_outstanding = 0;
     held_bvalid = 0;
     held_rvalid = 0;
+    both_valid_q = 0;
+    write_ready_q = 0;
     write_latency = 1;
     read_latency = 1;
     reset_table(rates);
