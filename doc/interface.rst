@@ -132,7 +132,8 @@ Units on the streams
 A unit is one descriptor, 15 reference rows and 8 source rows, each stream in order. The
 n-th descriptor belongs with the n-th group of 15 reference rows and the n-th group of 8
 source rows. The three streams are independent: each may run ahead of the others by up
-to the block's buffering (4 descriptors, 8 reference windows, 4 source blocks).
+to the block's buffering (at least 4 descriptors, 8 reference windows and 4 source
+blocks).
 
 Reference row ``y`` (0 to 14) starts 3 rows above and 3 pixels left of the unit. Pixel 15
 of a reference row is ignored. Source row ``y`` (0 to 7) holds the unit's 8 pixels of

@@ -208,10 +208,16 @@ At C = 1 the same steps (``w = 24y + 8h + x``, ``t = 120h + 15x + y``) give 326 
 The scheduler applies both limits to each access. A plane read with index ``t`` is
 issued only when the writes of that unit number at least ``min(t + 156, 180)``, and a
 plane write with index ``w`` only when the reads of the buffer's previous unit number at
-least ``min(w + 156, 180)`` (326 and 360 at C = 1). In steady traffic the vertical pass
-runs exactly one unit, 180 cycles, behind the horizontal pass, which leaves 24 cycles of
-margin at each handover (34 at C = 1). The RTL asserts in simulation that no plane word
-is read before its last write or written before its last read.
+least ``min(w + 156, 180)`` (326 and 360 at C = 1). The vertical pass issues each read
+as soon as this rule allows, so in steady traffic it runs 157 cycles behind the
+horizontal pass (327 at C = 1), one more than the limit because reads are counted at
+the scheduler's issue register, a cycle ahead of the macro. The read limit therefore
+binds at the start of every unit, and the write limit holds with 47 cycles to spare
+(360 - 157 - 156, or 67 at C = 1), so it never stalls the horizontal pass. A schedule
+with the vertical pass exactly one unit behind would leave 24 cycles at each handover
+(34 at C = 1), and the per-access rule keeps either schedule correct. The RTL asserts in
+simulation that no plane word is read before its last write or written before its last
+read.
 
 Stall
 ~~~~~
@@ -330,8 +336,9 @@ Memories
      - Contents
    * - ``u_ref_mem0..2``
      - ``fakeregfile_128x64``
-     - reference window, address ``15*slot + row``, 120 of 128 words and 160 of 192 bits
-       used (bits 63:0, 127:64 and 159:128 of a row in macros 0, 1 and 2)
+     - reference window, address ``15*slot + row``, 120 of 128 words and 150 of 192 bits
+       used (bits 63:0, 127:64 and 149:128 of a row in macros 0, 1 and 2, since pixel 15
+       is never read)
    * - ``u_plane_mem0..1``
      - ``fakeregfile_128x64``
      - horizontal planes, one unit each, 90 words used
