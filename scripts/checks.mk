@@ -1,0 +1,135 @@
+# run from the project's root: make -f scripts/checks.mk own-checks
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+include tools/checks_tools.mk
+
+CHECKS := $(BUILD)/checks
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)) $(CELL_MODEL_DIR)/empty.v
+MACRO_MODELS := models/fakeregfile_128x64.sv models/fakeregfile_32x46.sv
+CELL_MODELS := $(KIT_MODELS) $(CHECKS)/cells/cells_L.v $(CHECKS)/cells/cells_SL.v $(MACRO_MODELS)
+
+# designs under check; the routed database replaces the placed one once it exists
+STITCHED_NETLIST ?= $(BUILD)/place/place.v
+SYNTH_NETLIST ?= $(BUILD)/synth/cattail_ifd.v
+TIMING_DEF ?= $(BUILD)/place/place.def
+TREE_DEF ?= $(BUILD)/cts/cts.def
+SPEF_SS ?=
+SPEF_FF ?=
+CLOCK_TREE ?= $(if $(SPEF_SS),1,0)
+FUNC_SDC ?= constraints/func.sdc
+TIMING_THREADS ?= 3
+
+OWN_CHECKS := scan-shift reset-x stall-slack clock-targets slvt-share
+
+.PHONY: own-checks $(OWN_CHECKS) cell-models
+
+# require CHECK FILES: a missing input fails the check
+require = for file in $(2); do \
+	    if [ ! -s "$$file" ]; then echo "FAIL $(1): missing input $$file"; exit 1; fi; \
+	done
+
+# simulation_result CHECK LOG STATUS: a PASS line counts only after a clean exit
+define simulation_result
+if [ $(3) -eq 0 ] && grep -q '^PASS $(1):' $(2) && ! grep -q '^FAIL' $(2); then \
+    grep '^PASS $(1):' $(2); \
+else \
+    grep -v '^PASS' $(2) | tail -n 25; \
+    grep -q '^FAIL $(1):' $(2) || echo "FAIL $(1): the simulation ended without a result (exit $(3)), see $(2)"; \
+    exit 1; \
+fi
+endef
+
+# timing_session SCRIPT CORNER LOG SPEF DEF TREE, with a fresh OpenROAD session each time
+timing_session = FLOW_HOME=$(FLOW_HOME) TIMING_DEF=$(5) TIMING_SDC=$(FUNC_SDC) TIMING_CORNER=$(2) \
+	TIMING_SPEF=$(4) CLOCK_TREE=$(6) openroad -no_splash -threads $(TIMING_THREADS) -exit $(1) > $(3) 2>&1
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory -f scripts/checks.mk $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL own-checks:$$failed"; exit 1; fi; \
+	echo "PASS own-checks: $(OWN_CHECKS)"
+
+cell-models:
+	@$(call require,$@,$(KIT_MODELS))
+	@python3 scripts/cell_models.py $(CHECKS)/cells $(KIT_MODELS)
+
+# scan shift through every chain, both clocks from one 5 ns source
+scan-shift: cell-models
+	@$(call require,$@,$(STITCHED_NETLIST))
+	@mkdir -p $(CHECKS)/scan_shift
+	@python3 scripts/scan_chains.py $(STITCHED_NETLIST) $(CHECKS)/scan_shift/chains.svh $(CELL_MODELS)
+	@printf '%s\n' $(CELL_MODELS) $(STITCHED_NETLIST) scripts/scan_shift_tb.sv > $(CHECKS)/scan_shift/files.f
+	@status=0; \
+	$(call simulate,$(CHECKS)/scan_shift/files.f,scan_shift_tb,$(CHECKS)/scan_shift,$(CHECKS)/scan_shift/simulation.log) || status=$$?; \
+	$(call simulation_result,$@,$(CHECKS)/scan_shift/simulation.log,$$status)
+
+# control outputs known after reset from an all-X start, on the RTL and both netlists
+RESET_X_RUNS := rtl synthesized stitched
+
+reset-x: cell-models
+	@$(call require,$@,$(SYNTH_NETLIST) $(STITCHED_NETLIST) rtl/files.f)
+	@mkdir -p $(CHECKS)/reset_x
+	@{ grep -v '^\s*\(//\|#\|$$\)' rtl/files.f; echo scripts/reset_x_tb.sv +label=RTL; } > $(CHECKS)/reset_x/rtl.f
+	@printf '%s\n' $(CELL_MODELS) $(SYNTH_NETLIST) scripts/reset_x_tb.sv +label=$(SYNTH_NETLIST) > $(CHECKS)/reset_x/synthesized.f
+	@printf '%s\n' $(CELL_MODELS) $(STITCHED_NETLIST) scripts/reset_x_tb.sv +label=$(STITCHED_NETLIST) > $(CHECKS)/reset_x/stitched.f
+	@failed=0; \
+	for run in $(RESET_X_RUNS); do \
+	    status=0; \
+	    $(call simulate,$(CHECKS)/reset_x/$$run.f,reset_x_tb,$(CHECKS)/reset_x,$(CHECKS)/reset_x/$$run.log) || status=$$?; \
+	    ( $(call simulation_result,$@,$(CHECKS)/reset_x/$$run.log,$$status) ) || failed=1; \
+	done; \
+	exit $$failed
+
+# worst slack through the stall and broadcast registers at SS and FF
+stall-slack:
+	@$(call require,$@,$(TIMING_DEF) $(FUNC_SDC) $(SPEF_SS) $(SPEF_FF))
+	@mkdir -p $(CHECKS)/stall_slack
+	@failed=0; \
+	for corner in SS FF; do \
+	    spef=$$([ $$corner = SS ] && echo "$(SPEF_SS)" || echo "$(SPEF_FF)"); \
+	    log=$(CHECKS)/stall_slack/$$corner.log; \
+	    rm -f $(CHECKS)/stall_slack/$$corner.txt; \
+	    status=0; \
+	    SLACK_TABLE=$(CHECKS)/stall_slack/$$corner.txt \
+	    $(call timing_session,scripts/stall_slack.tcl,$$corner,$$log,$$spef,$(TIMING_DEF),$(CLOCK_TREE)) || status=$$?; \
+	    grep '^PASS stall-slack\|^FAIL stall-slack' $$log || true; \
+	    if [ $$status -ne 0 ] || ! grep -q '^PASS stall-slack' $$log; then \
+	        failed=1; \
+	        grep -q '^FAIL stall-slack' $$log || { tail -n 5 $$log; echo "FAIL stall-slack $$corner: the timing session ended without a result (exit $$status)"; }; \
+	    fi; \
+	done; \
+	{ printf '%-13s %-3s %9s %9s %9s\n' group corner registers setup_ps hold_ps; \
+	  cat $(CHECKS)/stall_slack/SS.txt $(CHECKS)/stall_slack/FF.txt 2>/dev/null || true; } | tee $(CHECKS)/stall_slack/table.txt; \
+	if [ $$failed -ne 0 ]; then exit 1; fi; \
+	echo "PASS stall-slack: stall and broadcast groups met at SS and FF"
+
+# insertion delay and skew of the built tree at SS and FF
+clock-targets:
+	@$(call require,$@,$(TREE_DEF) $(FUNC_SDC) $(SPEF_SS) $(SPEF_FF))
+	@mkdir -p $(CHECKS)/clock_targets
+	@failed=0; \
+	for corner in SS FF; do \
+	    spef=$$([ $$corner = SS ] && echo "$(SPEF_SS)" || echo "$(SPEF_FF)"); \
+	    log=$(CHECKS)/clock_targets/$$corner.log; \
+	    status=0; \
+	    $(call timing_session,scripts/clock_targets.tcl,$$corner,$$log,$$spef,$(TREE_DEF),1) || status=$$?; \
+	    grep '^session:\|^clk \|^axi_clk \|^skew \|^PASS clock-targets\|^FAIL clock-targets' $$log || true; \
+	    if [ $$status -ne 0 ] || ! grep -q '^PASS clock-targets' $$log; then \
+	        failed=1; \
+	        grep -q '^FAIL clock-targets' $$log || { tail -n 5 $$log; echo "FAIL clock-targets $$corner: the timing session ended without a result (exit $$status)"; }; \
+	    fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then exit 1; fi; \
+	echo "PASS clock-targets: insertion delay and skew met at SS and FF"
+
+# SLVT share, LVT flip-flops and clock buffers
+slvt-share:
+	@$(call require,$@,$(STITCHED_NETLIST) $(KIT_MODELS))
+	@python3 scripts/slvt_share.py $(STITCHED_NETLIST) $(KIT_MODELS) $(MACRO_MODELS)
