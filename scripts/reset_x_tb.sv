@@ -163,7 +163,7 @@ module reset_x_tb;
     checking = 1'b0;
 
     if (unknown == 0 && responses > 0) begin
-      $display("PASS reset-x: %s, %0d samples of 9 control outputs and responses in %0d cycles known, dec_ready high after %0d", label, checked, WINDOW + RESET_CYCLES - CHECK_FROM, STALL_CYCLES);
+      $display("PASS reset-x: %s, control outputs known in %0d cycles (%0d samples, %0d with a response), dec_ready high from cycle %0d after reset", label, WINDOW + RESET_CYCLES - CHECK_FROM, checked, responses, STALL_CYCLES);
     end else begin
       if (responses == 0) begin
         $display("no AXI response was seen");
