@@ -4,3 +4,4 @@ synthesis C=1,47ff6c4,synthesis,-240.2,-71592,,,,6231.2,,29373,synthesis_first.r
 placement,47ff6c4,detailed placement,4.0,0.0,-8.2,,,8623,54.01,,placement_first.rst
 placement,321132d,detailed placement,10.1,0.0,-9.1,0.0994,,8774,54.01,42873,placement_first.rst
 floorplan check,321132d,detailed placement,,,,,,,54.01,,floorplan_check.rst
+own checks,82f9984,detailed placement,,,,,,,,43115,own_checks.rst
