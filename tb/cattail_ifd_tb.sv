@@ -627,13 +627,6 @@ module cattail_ifd_tb;
     return value;
   endfunction
 
-  function automatic bit mapped(logic [11:0] address);
-    logic [11:0] word;
-    word = {address[11:2], 2'b00};
-    return word == ADDR_ID || word == ADDR_CONFIG || word == ADDR_CONTROL
-           || (word >= ADDR_RATE0 && word <= ADDR_RATE0 + 12'h02c);
-  endfunction
-
   task automatic axi_idle();
     s_axi_awvalid = 0;
     s_axi_wvalid = 0;
@@ -1296,6 +1289,32 @@ module cattail_ifd_tb;
       expect_read(ADDR_RATE0 + 12'(4 * n), expected_register(ADDR_RATE0 + 12'(4 * n)),
                   RESP_OKAY);
 
+    // a second read offered while read data waits is taken only after the data
+    s_axi_araddr = ADDR_ID;
+    s_axi_arvalid = 1;
+    s_axi_rready = 0;
+    do
+      axi_edge();
+    while (seen_arready !== 1'b1);
+    s_axi_araddr = ADDR_CONFIG;
+    repeat (5) begin
+      axi_edge();
+      if (seen_arready === 1'b1)
+        fail("second read accepted while read data waits");
+    end
+    s_axi_rready = 1;
+    axi_edge();
+    if (seen_rvalid !== 1'b1 || seen_rdata !== 32'hca71_0001)
+      fail("first read data lost behind a second read");
+    do
+      axi_edge();
+    while (seen_arready !== 1'b1);
+    s_axi_arvalid = 0;
+    axi_edge();
+    if (seen_rvalid !== 1'b1 || (seen_rdata !== 32'd1 && seen_rdata !== 32'd2))
+      fail($sformatf("second read returned %h", seen_rdata));
+    s_axi_rready = 0;
+
     // a table the units can use
     random_table(rates, 0);
     commit_table(rates);
@@ -1351,6 +1370,11 @@ module cattail_ifd_tb;
     next_decision = 0;
     decided = 0;
     discarded = 0;
+    ties_seen = 0;
+    ties_against_order = 0;
+    multi_version_units = 0;
+    foreach (phase_seen[i])
+      phase_seen[i] = 0;
     first_decision_cycle = -1;
     last_decision_cycle = -1;
     last_progress_cycle = 0;
