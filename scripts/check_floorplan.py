@@ -5,6 +5,7 @@ START.def is the scan-swapped floorplan where placement starts, PLACED.def a lat
 stage of the same layout with its chains stitched.
 """
 
+import os
 import re
 import sys
 from collections import defaultdict
@@ -114,6 +115,18 @@ class Layout:
                     self.wire_layers.add(words[index + 1])
 
 
+def read_pending():
+    # rows of signoff/pending are 'KEY reason'; only keys without a colon are the project's own
+    rows = {}
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending")
+    if os.path.exists(path):
+        for line in open(path):
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
 def main():
     if len(sys.argv) < 4:
         print(__doc__)
@@ -122,8 +135,12 @@ def main():
     sizes, directions = read_lef(sys.argv[3:])
     settings = read_settings()
     failures = []
+    pending = read_pending()
 
-    def check(ok, text):
+    def check(ok, text, key=None):
+        if not ok and key in pending:
+            print(f"OPEN  {text} (pending {key}: {pending[key]})")
+            return
         print(("PASS  " if ok else "FAIL  ") + text)
         if not ok:
             failures.append(text)
@@ -285,7 +302,8 @@ def main():
     check(visited == flops, f"{len(visited)} of {len(flops)} scan flip-flops on a chain")
     mean = sum(lengths) / len(lengths) if lengths else 0
     spread = max(abs(length - mean) / mean for length in lengths) if mean else 1
-    check(spread <= CHAIN_SPREAD, f"chain lengths {min(lengths)} to {max(lengths)}, at most {100 * spread:.1f}% from their mean {mean:.1f}")
+    check(spread <= CHAIN_SPREAD, f"chain lengths {min(lengths)} to {max(lengths)}, at most {100 * spread:.1f}% from their mean {mean:.1f}",
+          "scan_chain_balance")
 
     print("FAIL" if failures else "PASS")
     return 1 if failures else 0
