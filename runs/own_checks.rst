@@ -28,7 +28,7 @@ Results
      - 3 s
    * - ``stall-slack``
      - pass
-     - worst setup 14.0 ps (``bcast_coef``, SS), worst hold 11.4 ps (``bcast_coef``, FF),
+     - worst setup 14.0 ps (``bcast_coef``, SS), worst hold 20.8 ps (``stall_run_q*``, FF),
        ideal clocks
      - 2 min 15 s
    * - ``clock-targets``
@@ -64,36 +64,43 @@ with propagated clocks and extracted parasitics at each corner (``TIMING_DEF``,
    * - ``stall_run_q*``
      - 11
      - 186.0
-     - 42.5
+     - 90.1
      - 401.5
-     - 15.3
+     - 20.8
    * - ``bcast_coef_*``
      - 768
      - 14.0
-     - 34.9
+     - 52.3
      - 387.3
-     - 11.4
+     - 21.1
    * - ``bcast_lambda_q*``
      - 12
      - 68.8
-     - 67.8
+     - 150.4
      - 446.0
-     - 33.6
+     - 68.7
    * - ``bcast_step_*``
      - 51
      - 96.6
-     - 40.2
+     - 98.7
      - 449.6
-     - 14.2
+     - 48.1
    * - ``bcast_plane_*``
      - 64
      - 18.2
-     - 37.7
+     - 86.3
      - 385.2
-     - 13.3
+     - 36.0
 
-The step group takes ``bcast_step_bin_q`` (39 registers) beside ``bcast_step_q`` (12),
-since the thresholds derived from the step fan out with it.
+The slack is that of paths starting at a group's registers. The step group takes
+``bcast_step_bin_q`` (39 registers) beside ``bcast_step_q`` (12), since the thresholds
+derived from the step fan out with it. The worst setup paths of the broadcasts end in the
+vertical lanes' products (``u_vpass.v4_product_q``), and the stall's worst hold paths end
+at a clock-gate enable (SS) and a reference macro's read enable (FF).
+
+A first run counted the chain links from each register's QN to the next SI, which gave
+holds of 11.4 to 15.3 ps at FF. Those links are shift-mode paths, which sign-off times in
+``shift``, so the check now leaves paths to SI out.
 
 Failures on bad inputs
 ----------------------
