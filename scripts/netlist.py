@@ -190,20 +190,17 @@ class Netlist:
             bit = self.aliases[bit]
         return bit
 
-    def connections(self, output_pins):
+    # loads of every net, given each cell's output pins
+    def loads(self, output_pins):
         loads = {}
-        drivers = {}
         for instance in self.instances.values():
             outputs = output_pins(instance.cell)
             for pin, bits in instance.pins.items():
-                for position, bit in enumerate(bits):
-                    net = self.net(bit)
-                    entry = (instance, pin, position)
-                    if pin in outputs:
-                        drivers.setdefault(net, []).append(entry)
-                    else:
-                        loads.setdefault(net, []).append(entry)
-        return loads, drivers
+                if pin in outputs:
+                    continue
+                for bit in bits:
+                    loads.setdefault(self.net(bit), []).append((instance, pin))
+        return loads
 
 
 # output pins of each cell, from the cells' Verilog models

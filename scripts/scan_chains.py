@@ -26,7 +26,7 @@ def trace(netlist, loads, chain):
             current = pending.pop()
             if current == end or netlist.net(end) == current:
                 ends = True
-            for instance, pin, _ in loads.get(current, []):
+            for instance, pin in loads.get(current, []):
                 if instance.cell.startswith("SDFH") and pin == "SI":
                     reached.append(instance)
                 elif PASS_THROUGH.match(instance.cell):
@@ -62,7 +62,7 @@ def main():
                 return outputs[base]
             raise NetlistError(f"no model of cell {cell}")
 
-        loads, _ = netlist.connections(output_pins)
+        loads = netlist.loads(output_pins)
         chains = sorted(int(bit[8:-1]) for bit in netlist.inputs if bit.startswith("scan_in["))
         if not chains or chains != list(range(len(chains))):
             raise NetlistError("scan_in is missing or not numbered from 0")

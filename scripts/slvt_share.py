@@ -22,7 +22,7 @@ def clock_buffers(netlist, loads, outputs):
     seen = set()
     while pending:
         net = pending.pop()
-        for instance, pin, _ in loads.get(net, []):
+        for instance, pin in loads.get(net, []):
             if instance.name in seen:
                 continue
             if CLOCK_BUFFER.match(instance.cell) or (instance.cell.startswith("ICG") and pin == "CLK"):
@@ -47,7 +47,7 @@ def main():
                     return models[name]
             raise NetlistError(f"no model of cell {cell}")
 
-        loads, _ = netlist.connections(outputs)
+        loads = netlist.loads(outputs)
         for port in CLOCK_PORTS:
             if port not in netlist.inputs:
                 raise NetlistError(f"no clock port {port}")
