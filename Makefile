@@ -112,3 +112,28 @@ ci-flow: global-place
 	$(MAKE) eqcheck || status=1; \
 	$(MAKE) early EARLY_DEF=$(BUILD)/global_place/global_place.def EARLY_OUT=$(BUILD)/signoff_early_ci || status=1; \
 	exit $$status
+
+# the project's own checks beyond the sign-off command
+include scripts/checks.mk
+
+# what CI runs on every landing: the lock, the design and the testbench with its mutants,
+# then the flow through global placement with its checks
+CI_SIGNOFF_OUT ?= $(BUILD)/signoff_ci
+CI_STEPS := ci-signoff ci-flow
+
+.PHONY: ci ci-signoff
+
+ci-signoff:
+	signoff run signoff/cattail_ifd.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF_OUT) -j $(THREADS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step failed"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
