@@ -61,7 +61,9 @@
       "+test=workload",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
+      "+test=buffering",
       "+test=core_reset",
+      "+test=reset_stall",
       "+test=axi_reset",
       "+test=tables +seed=3",
       "+test=axi",

@@ -951,6 +951,22 @@ module cattail_ifd_tb;
     check_first_transfer = 0;
   endtask
 
+  // dec_ready high one cycle in three until a decision waits behind it, then low;
+  // the block moves only in the cycle after dec_ready is high, so a decision then
+  // arrives in a cycle in which dec_ready is low
+  task automatic wait_held_decision();
+    int waited;
+    waited = 0;
+    while (!(dec_valid === 1'b1 && !dec_ready)) begin
+      @(negedge clk);
+      hold_ready_low = (waited % 3 != 0);
+      waited++;
+      if (waited > 4000)
+        fail("no decision was held behind dec_ready");
+    end
+    hold_ready_low = 1;
+  endtask
+
   task automatic wait_drained(int limit);
     int waited;
     waited = 0;
@@ -989,6 +1005,68 @@ module cattail_ifd_tb;
       fail("fewer than 40 units decided");
     if (per_unit > limit)
       fail($sformatf("%0d cycles per unit, more than %0d", per_unit, limit));
+  endtask
+
+  // one stream offered alone fills the block's buffering for it and then stops
+  task automatic check_run_ahead(int stream, int lowest, int highest);
+    int taken;
+    int idle;
+    int start;
+    string name;
+    start = (stream == 0) ? desc_next : (stream == 1) ? 15 * ref_next + ref_row
+                                                      : 8 * src_next + src_row;
+    offer_percent = '{0, 0, 0};
+    offer_percent[stream] = 100;
+    idle = 0;
+    while (idle < 64) begin
+      @(negedge clk);
+      if ((stream == 0) ? desc_ready : (stream == 1) ? ref_ready : src_ready)
+        idle = 0;
+      else
+        idle++;
+      if (idle == 0 && cycle > 200000)
+        fail("run-ahead check did not settle");
+    end
+    taken = ((stream == 0) ? desc_next : (stream == 1) ? 15 * ref_next + ref_row
+                                                       : 8 * src_next + src_row) - start;
+    name = (stream == 0) ? "descriptors" : (stream == 1) ? "reference rows" : "source rows";
+    $display("%s alone: %0d taken before the block stopped", name, taken);
+    if (taken < lowest || taken > highest)
+      fail($sformatf("%0d %s taken alone, expected %0d to %0d", taken, name, lowest, highest));
+  endtask
+
+  // a core reset while a decision waits behind dec_ready, which stays low through it
+  task automatic run_reset_stall();
+    units_total = 200;
+    for (int n = 0; n < 3; n++) begin
+      core_wait(700);
+      wait_held_decision();
+      core_wait(30 * n);
+      core_reset(1 + 2 * n, 0);
+      core_wait(20);
+      hold_ready_low = 0;
+    end
+    @(negedge clk);
+    units_total = sent_upto() + 4;
+    wait_drained(20000);
+  endtask
+
+  // every stream alone from empty, and then after each other stream
+  task automatic run_buffering();
+    int orders [6][2] = '{'{0, 1}, '{0, 2}, '{1, 0}, '{1, 2}, '{2, 0}, '{2, 1}};
+    int lowest [3] = '{4, 120, 32};
+    units_total = 1000;
+    foreach (orders[i]) begin
+      offer_percent = '{0, 0, 0};
+      core_reset(2, 0);
+      for (int k = 0; k < 2; k++)
+        check_run_ahead(orders[i][k], lowest[orders[i][k]], lowest[orders[i][k]] + 2);
+    end
+    core_reset(2, 0);
+    offer_percent = '{100, 100, 100};
+    @(negedge clk);
+    units_total = sent_upto() + 8;
+    wait_drained(20000);
   endtask
 
   task automatic run_stalls();
@@ -1437,6 +1515,8 @@ module cattail_ifd_tb;
     case (test_name)
       "workload": run_workload();
       "stalls": run_stalls();
+      "buffering": run_buffering();
+      "reset_stall": run_reset_stall();
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();
       "tables": run_tables();
