@@ -1104,11 +1104,24 @@ module cattail_ifd_tb;
     check_first_transfer = 0;
     core_wait(900);
 
-    // in the middle of a unit's reference rows
+    // in the middle of a unit's reference rows, then with the rows slow, so that a
+    // window taken as complete too early is read before it is written
     while (!(ref_row >= 4 && ref_row <= 10 && ref_next > next_decision))
       @(negedge clk);
     core_reset(3, 1);
-    core_wait(900);
+    offer_percent = '{100, 3, 100};
+    core_wait(2500);
+    offer_percent = '{90, 90, 90};
+    core_wait(600);
+
+    // the same for the source rows
+    while (!(src_row >= 2 && src_row <= 6 && src_next > next_decision))
+      @(negedge clk);
+    core_reset(2, 1);
+    offer_percent = '{100, 100, 3};
+    core_wait(2000);
+    offer_percent = '{90, 90, 90};
+    core_wait(600);
 
     // a table written but not committed is copied during a core reset
     random_table(rates, 0);
@@ -1286,6 +1299,19 @@ module cattail_ifd_tb;
       s_axi_bready = 0;
       expect_read(ADDR_RATE0 + 12'h01c, 32'h2a2a_2a2a, RESP_OKAY);
     end
+
+    // addresses, data and strobes on the bus without a valid change nothing
+    for (int n = 0; n < 12; n++) begin
+      s_axi_awaddr = ADDR_RATE0 + 12'(4 * n);
+      s_axi_wdata = random_word();
+      s_axi_wstrb = 4'hf;
+      s_axi_araddr = ADDR_RATE0 + 12'(4 * n);
+      repeat (2)
+        axi_edge();
+    end
+    for (int n = 0; n < 12; n++)
+      expect_read(ADDR_RATE0 + 12'(4 * n), expected_register(ADDR_RATE0 + 12'(4 * n)),
+                  RESP_OKAY);
 
     // CONTROL: only bit 0 is kept, and writing 0 does nothing
     expect_write(ADDR_CONTROL, 32'hffff_fffe, 4'hf, RESP_OKAY);
