@@ -11,15 +11,19 @@ module ifd_out_skid (
   input  logic        out_ready
 );
 
+  logic        head_valid_q;
   logic        spare_valid_q;
   logic [63:0] spare_q;
   logic        pop;
   logic        head_load;
   logic        spare_load;
 
+  // the registered reset masks the port from its first cycle
+  assign out_valid = head_valid_q & ~reset;
+
   assign pop = out_valid & out_ready;
-  assign head_load = (pop | ~out_valid) & (spare_valid_q | in_valid);
-  assign spare_load = in_valid & out_valid & ~(pop & ~spare_valid_q);
+  assign head_load = (pop | ~head_valid_q) & (spare_valid_q | in_valid);
+  assign spare_load = in_valid & head_valid_q & ~(pop & ~spare_valid_q);
 
   // occupancy
   logic valid_clk;
@@ -33,10 +37,10 @@ module ifd_out_skid (
 
   always_ff @(posedge valid_clk) begin
     if (reset) begin
-      out_valid <= 1'b0;
+      head_valid_q <= 1'b0;
       spare_valid_q <= 1'b0;
     end else begin
-      out_valid <= (out_valid & ~pop) | spare_valid_q | in_valid;
+      head_valid_q <= (head_valid_q & ~pop) | spare_valid_q | in_valid;
       spare_valid_q <= spare_load | (spare_valid_q & ~pop);
     end
   end
