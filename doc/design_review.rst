@@ -103,3 +103,14 @@ run exists yet.
      - Senders withdraw valid during a core reset, discard undecided units and restart
        with a new unit on all three streams.
      - Testbench run with a core reset in the middle of a unit's reference rows.
+   * - R12
+     - After the taps and products were sized to their widths, the design fell to about
+       30,000 cells. A 1.3:1 core at 54% is then 100.7 um high, lower than the 102.7 um
+       stack of three reference macros, and the floorplan stopped with the stack outside
+       the core.
+     - high
+     - The reference macros stand in two stacks side by side, 14 um apart, whenever the
+       core is too low for one. The aspect ratio and the utilization stay as specified.
+       This changes the plan's macro column and has not yet had an independent review.
+     - Floorplan stage (a stack outside the core stops it) and the floorplan check
+       (aspect, 14 um rule, keep-outs).

@@ -372,7 +372,7 @@ twin and the tap cells included.
    * - input strip
      - ``desc_*``, ``ref_*`` and ``src_*`` pins, port registers, descriptor queue
    * - macro column 1
-     - three reference macros abutted in one stack, pins facing east
+     - three reference macros in two stacks 14 um apart, pins facing east
    * - horizontal pass
      - row register, column select, C lanes
    * - macro column 2
@@ -389,8 +389,16 @@ next to the ``s_axi_*`` pins. Clock, reset and scan pins are on the south edge t
 Macros are not rotated by 90 degrees. Halos surround each stack, not the abutted macros
 inside it. On the west and east sides of a macro, where rows end, the macro stands flush
 with the core edge or at least 14 um from it and from the next macro, so that no short
-row segment loses its taps. The three reference macros (33.6 um each) make a stack of
-100.8 um, and the rows above and below it run the full width of the core.
+row segment loses its taps. The rows above and below a stack run the full width of the
+core.
+
+The three reference macros are 33.6 um high, and abutted on the 2.16 um macro grid they
+make a stack of 102.7 um. The synthesized design has about 5,430 um2 of cells at scan
+size, 1,609 um2 of macros and 85 um2 of taps, so a 1.3:1 core at 54% is 131.0 by
+100.7 um, which is lower than that stack. The reference macros therefore stand in two
+stacks side by side, the first two abutted and the third alone, 14 um apart, so that the
+channel between them keeps its taps. A stack is split only where the core is too low for
+it, and the plane and source stacks stay whole.
 
 Signals and clocks route on M1 to M7. The grid has M1 and M2 rails, M5 to M7 straps, an
 M5 grid over each macro's M4 pins, and M8 and M9 straps for power alone, with the block's

@@ -76,8 +76,25 @@ proc place_stack {stack x y} {
     }
 }
 
+# A stack that is taller than the core less its keep-outs is split into columns that
+# stand side by side, a row-end rule apart, so that the channel between them keeps its taps.
+proc split_stack {stack limit} {
+    set columns {}
+    set column {}
+    foreach inst $stack {
+        if {[llength $column] > 0 && [stack_height [concat $column [list $inst]]] > $limit} {
+            lappend columns $column
+            set column {}
+        }
+        lappend column $inst
+    }
+    lappend columns $column
+    return $columns
+}
+
 proc floorplan {core_width core_height} {
     global core_margin stacks input_strip macro_grid horizontal_pass_share lane_array_share
+    global macro_halo row_end_rule placed_stacks
     set die_width [expr {$core_width + 2 * $core_margin}]
     set die_height [expr {$core_height + 2 * $core_margin}]
     initialize_floorplan -site asap7sc7p5t \
@@ -85,14 +102,32 @@ proc floorplan {core_width core_height} {
         -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
     source $::platform/openRoad/make_tracks.tcl
 
-    set reference [dict get $stacks reference]
+    foreach inst [concat {*}[dict values $stacks]] {
+        $inst setPlacementStatus UNPLACED
+    }
+    set limit [expr {$core_height - 2 * $macro_halo}]
+    set reference [split_stack [dict get $stacks reference] $limit]
     set plane [dict get $stacks plane]
     set source [dict get $stacks source]
-    set logic_width [expr {$core_width - $input_strip - [stack_width $reference] - [stack_width $plane] - [stack_width $source]}]
+    set channel [snap_up $row_end_rule 0.054]
+    set reference_width [expr {([llength $reference] - 1) * $channel}]
+    foreach column $reference {
+        set reference_width [expr {$reference_width + [stack_width $column]}]
+    }
+    set logic_width [expr {$core_width - $input_strip - $reference_width - [stack_width $plane] - [stack_width $source]}]
     set x_reference [snap [expr {$core_margin + $input_strip}] 0.054]
-    set x_plane [snap [expr {$x_reference + [stack_width $reference] + $horizontal_pass_share * $logic_width}] 0.054]
-    set x_source [snap [expr {$x_plane + [stack_width $plane] + $lane_array_share * $logic_width}] 0.054]
-    foreach {stack x} [list $reference $x_reference $plane $x_plane $source $x_source] {
+    set horizontal_pass [expr {max($channel, $horizontal_pass_share * $logic_width)}]
+    set lane_array [expr {max($channel, $lane_array_share * $logic_width)}]
+    set x_plane [snap_up [expr {$x_reference + $reference_width + $horizontal_pass}] 0.054]
+    set x_source [snap_up [expr {$x_plane + [stack_width $plane] + $lane_array}] 0.054]
+    set placed_stacks {}
+    set x $x_reference
+    foreach column $reference {
+        lappend placed_stacks $column $x
+        set x [snap_up [expr {$x + [stack_width $column] + $channel}] 0.054]
+    }
+    lappend placed_stacks $plane $x_plane $source $x_source
+    foreach {stack x} $placed_stacks {
         set y [snap [expr {$core_margin + ($core_height - [stack_height $stack]) / 2}] $macro_grid]
         place_stack $stack $x $y
     }
@@ -170,7 +205,7 @@ foreach inst $macros {
 }
 
 # keep-out around each stack
-foreach stack [dict values $stacks] {
+foreach {stack x} $placed_stacks {
     set x0 [[lindex $stack 0] getBBox]
     set x1 [[lindex $stack end] getBBox]
     odb::dbBlockage_create $block \
