@@ -1078,6 +1078,9 @@ module cattail_ifd_tb;
 
   task automatic run_core_reset();
     rate_table_t rates;
+    int first_unit;
+    int old_pair;
+    int tries;
     units_total = 200;
     offer_percent = '{90, 90, 90};
 
@@ -1128,6 +1131,38 @@ module cattail_ifd_tb;
     write_table(rates);
     core_reset(2, 1);
     expect_read(ADDR_RATE0 + 12'h014, rate_register(rates, 5), RESP_OKAY);
+    core_wait(900);
+
+    // no unit lies between its lookups after a core reset, so a commit before the
+    // next unit loads at once, and that unit takes the new table
+    offer_percent = '{0, 0, 0};
+    core_reset(2, 0);
+    first_unit = sent_upto();
+    ensure_unit(first_unit);
+
+    // the unit is drawn again until a table can change its pair
+    tries = 0;
+    do begin
+      if (tries % 20 == 19)
+        units[first_unit] = maker.make_unit(first_unit);
+      old_pair = evaluate(units[first_unit], axi_table).pair;
+      random_table(rates, 0);
+      tries++;
+      if (tries > 400)
+        fail("no random table changes the pair of the first unit");
+    end while (evaluate(units[first_unit], rates).pair == old_pair);
+    $display("core_reset: unit %0d takes pair %0d with the old table, %0d with the new",
+             first_unit, old_pair, evaluate(units[first_unit], rates).pair);
+    axi_edge();
+    write_table(rates);
+    expect_write(ADDR_CONTROL, 32'h1, 4'h1, RESP_OKAY);
+
+    // the load takes one core edge and the clear one axi_clk edge, so the second
+    // read leaves a register stage of slack on each side
+    wait_commit_done(2);
+    if (sent_upto() != first_unit)
+      fail("a unit was sent before the commit");
+    offer_percent = '{90, 90, 90};
     core_wait(900);
 
     // a single cycle, with random backpressure before it
