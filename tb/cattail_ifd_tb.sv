@@ -130,6 +130,7 @@ module cattail_ifd_tb;
   // driver settings, written by the test sequences between edges
   int offer_percent [3];
   bit vary_offers;
+  bit offer_gaps;
   bit random_ready;
   int ready_burst_max;
   bit hold_ready_low;
@@ -148,6 +149,7 @@ module cattail_ifd_tb;
   longint first_offer_cycle;
   bit first_offer_pending [3];
   int offer_change_left;
+  bit transferred [3];
   int resets_done;
 
   rate_version versions [$];
@@ -345,6 +347,8 @@ module cattail_ifd_tb;
   function automatic bit offer(int stream, bit forced);
     if (forced)
       return 1;
+    if (offer_gaps && transferred[stream])
+      return 0;
     return core_random.below(100) < offer_percent[stream];
   endfunction
 
@@ -400,6 +404,9 @@ module cattail_ifd_tb;
         && (first_offer_pending[0] || first_offer_pending[1] || first_offer_pending[2])
         && cycle - first_offer_cycle > first_transfer_wait)
       first_transfer_wait = int'(cycle - first_offer_cycle);
+    transferred[0] = desc_valid && desc_ready === 1'b1;
+    transferred[1] = ref_valid && ref_ready === 1'b1;
+    transferred[2] = src_valid && src_ready === 1'b1;
     if (desc_valid && desc_ready === 1'b1) begin
       desc_next++;
       first_offer_pending[0] = 0;
@@ -1062,6 +1069,15 @@ module cattail_ifd_tb;
       for (int k = 0; k < 2; k++)
         check_run_ahead(orders[i][k], lowest[orders[i][k]], lowest[orders[i][k]] + 2);
     end
+
+    // each stream alone again, with a gap after every transfer
+    offer_gaps = 1;
+    for (int stream = 0; stream < 3; stream++) begin
+      offer_percent = '{0, 0, 0};
+      core_reset(2, 0);
+      check_run_ahead(stream, lowest[stream], lowest[stream] + 2);
+    end
+    offer_gaps = 0;
     core_reset(2, 0);
     offer_percent = '{100, 100, 100};
     @(negedge clk);
@@ -1081,6 +1097,8 @@ module cattail_ifd_tb;
     int first_unit;
     int old_pair;
     int tries;
+    int decisions_before;
+    int waited;
     units_total = 200;
     offer_percent = '{90, 90, 90};
 
@@ -1165,6 +1183,25 @@ module cattail_ifd_tb;
     offer_percent = '{90, 90, 90};
     core_wait(900);
 
+    // single cycles stepping through the rows of a unit, each followed by a decision,
+    // because a later reset would hide a block left stuck
+    offer_percent = '{100, 100, 100};
+    for (int delay = 20; delay < 420; delay += 11) begin
+      core_reset(1, 1);
+      core_wait(delay);
+      core_reset(1, 1);
+      decisions_before = decided;
+      waited = 0;
+      while (decided == decisions_before) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 2000)
+          fail($sformatf("no decision after a reset %0d cycles into the traffic", delay));
+      end
+    end
+    offer_percent = '{90, 90, 90};
+    core_wait(600);
+
     // a single cycle, with random backpressure before it
     random_ready = 1;
     core_wait(500);
@@ -1175,7 +1212,7 @@ module cattail_ifd_tb;
     @(negedge clk);
     units_total = sent_upto() + 6;
     wait_drained(20000);
-    if (resets_done < 6)
+    if (resets_done < 81)
       fail("not every core reset was taken");
   endtask
 
@@ -1519,6 +1556,8 @@ module cattail_ifd_tb;
     last_progress_cycle = 0;
     offer_percent = '{100, 100, 100};
     vary_offers = 0;
+    offer_gaps = 0;
+    transferred = '{0, 0, 0};
     random_ready = 0;
     ready_burst_max = 400;
     hold_ready_low = 0;
