@@ -111,6 +111,22 @@ run exists yet.
      - high
      - The reference macros stand in two stacks side by side, 14 um apart, whenever the
        core is too low for one. The aspect ratio and the utilization stay as specified.
-       This changes the plan's macro column and has not yet had an independent review.
+       The change was reviewed in the same way as the plan. The review found only that
+       the 14 um channel must be 14.05 um on the 0.054 um site grid, which the floorplan
+       uses, and that the 0.96 um slot inside an abutted stack must hold no row, which
+       the stack's keep-out ensures.
      - Floorplan stage (a stack outside the core stops it) and the floorplan check
        (aspect, 14 um rule, keep-outs).
+   * - R13
+     - With 7,951 flip-flops, 329 of them on ``axi_clk``, sixteen chains of one clock
+       each leave the ``axi_clk`` chain 34% under the mean of 497, against 15%. A first
+       fix joined the domains in chain 15 through a lockup latch clocked by ``clk``. The
+       review showed that such a latch closes on the capturing edge and gains nothing: at
+       FF with ``axi_clk`` 80 ps early the junction still misses hold by 64 ps.
+     - medium
+     - Chain 15 holds every ``axi_clk`` flip-flop, then a lockup latch clocked by
+       ``axi_clk`` and transparent while it is low, then about 170 ``clk`` flip-flops
+       near them. The latch changes its output on the falling edge, which leaves about
+       2.4 ns of hold and setup at the junction in ``shift``.
+     - Floorplan check (chain lengths, one domain crossing in chain 15 through the
+       latch) and the scan shift simulation.

@@ -122,7 +122,7 @@ Ports
      - in, out
      - 16, 16
      - both
-     - scan chains, chains 0 to 14 on ``clk`` and 15 on ``axi_clk``
+     - scan chains, 0 to 14 on ``clk``, 15 on ``axi_clk`` then ``clk``
 
 Every ready output comes from a register or from one gate after registers.
 
@@ -315,5 +315,6 @@ Scan
 
 In ``shift`` both clock ports are driven from the chip's scan clock at up to 200 MHz,
 bypassing the chip's divider. ``scan_en`` high shifts every chain by one bit on each
-rising edge. The chains invert at each flip-flop. Chains 0 to 14 are clocked by ``clk``
-and chain 15 by ``axi_clk``. SRAM enables are low while ``scan_en`` is high.
+rising edge. The chains invert at each flip-flop. Chains 0 to 14 are clocked by ``clk``.
+Chain 15 starts with the ``axi_clk`` flip-flops and ends, behind a lockup latch that does
+not invert, with ``clk`` flip-flops. SRAM enables are low while ``scan_en`` is high.

@@ -314,8 +314,13 @@ Test
 ----
 
 Every flip-flop is a scan flip-flop (``SDFH*``, whose chains invert). There are 16
-chains, each within one clock domain, so no lockup latch is needed, and their lengths
-lie within 15% of their mean. The scan ports stand in the RTL with ``scan_out`` tied low,
+chains of nearly equal length. The ``axi_clk`` domain has too few flip-flops for a chain
+of its own (329 of 7,951), so chains 0 to 14 hold ``clk`` flip-flops only, and chain 15
+holds every ``axi_clk`` flip-flop, then a lockup latch, then the ``clk`` flip-flops
+nearest them. The latch (``DLLx1_ASAP7_75t_L``) is clocked by ``axi_clk`` and is
+transparent while that clock is low, so its output changes on the falling edge, half a
+shift period away from the capturing ``clk`` edge, and the junction does not depend on
+the skew between the two clock ports. The scan ports stand in the RTL with ``scan_out`` tied low,
 and the flow swaps and stitches the flip-flops after placement. Every pipeline register
 bank sits behind ``ifd_clock_gate`` (``ICGx2_ASAP7_75t_R`` with ``SE`` on ``scan_en``),
 whose enable includes the stall. SRAM enables are forced low while ``scan_en`` is high.
