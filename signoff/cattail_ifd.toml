@@ -24,3 +24,52 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flip-flops for scan flip-flops and stitches the chains after placement"
+
+[files]
+synth = "build/synth/cattail_ifd.v"
+def = "build/final/final.def"
+gds = "build/gds/cattail_ifd.gds"
+
+# ports
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "axi_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.980]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+# inputs that carry no information for the block
+[[allow]]
+what = "unread_input"
+names = ["desc_data[40]", "desc_data[41]", "desc_data[42]", "desc_data[43]", "desc_data[44]", "desc_data[45]", "desc_data[46]", "desc_data[47]", "desc_data[48]", "desc_data[49]", "desc_data[50]", "desc_data[51]", "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "descriptor bits 63:40 are reserved and ignored by the interface description"
+
+[[allow]]
+what = "unread_input"
+names = ["ref_data[150]", "ref_data[151]", "ref_data[152]", "ref_data[153]", "ref_data[154]", "ref_data[155]", "ref_data[156]", "ref_data[157]", "ref_data[158]", "ref_data[159]"]
+reason = "pixel 15 of a reference row lies outside the 8-tap window of every output column"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "protection and byte offsets have no meaning for this slave, and bits 7:6 of each byte lie above the 6-bit table entries"
