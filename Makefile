@@ -137,3 +137,56 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# clock tree, port buffers and repair in both modes
+.PHONY: cts global-route route gds views
+LAYOUT_COMMON := $(FLOW_COMMON) flow/scenes.tcl constraints/shift.sdc
+
+cts: $(BUILD)/cts/cts.def
+
+$(BUILD)/cts/inputs.sha256: FORCE | $(BUILD)/place/place.def
+	$(call stamp,$@,$(BUILD)/place/place.def flow/cts.tcl $(LAYOUT_COMMON),$(TOOL_VERSIONS))
+
+$(BUILD)/cts/cts.def: $(BUILD)/cts/inputs.sha256
+	$(call layout,flow/cts.tcl,$(BUILD)/cts/cts.log)
+
+# global route and repair on its wires
+global-route: $(BUILD)/global_route/global_route.def
+
+$(BUILD)/global_route/inputs.sha256: FORCE | $(BUILD)/cts/cts.def
+	$(call stamp,$@,$(BUILD)/cts/cts.def flow/global_route.tcl $(LAYOUT_COMMON),$(TOOL_VERSIONS))
+
+$(BUILD)/global_route/global_route.def: $(BUILD)/global_route/inputs.sha256
+	$(call layout,flow/global_route.tcl,$(BUILD)/global_route/global_route.log)
+
+# detailed route and fill
+route: $(BUILD)/final/final.def
+
+$(BUILD)/final/inputs.sha256: FORCE | $(BUILD)/global_route/global_route.def
+	$(call stamp,$@,$(BUILD)/global_route/global_route.def flow/route.tcl $(LAYOUT_COMMON),$(TOOL_VERSIONS))
+
+$(BUILD)/final/final.def: $(BUILD)/final/inputs.sha256
+	$(call layout,flow/route.tcl,$(BUILD)/final/route.log)
+
+# GDS: the routed DEF with the cells' layouts; the register files have none
+KIT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(BUILD)/gds/cattail_ifd.gds
+
+$(BUILD)/gds/cattail_ifd.gds: $(BUILD)/final/final.def flow/gds.py
+	@mkdir -p $(dir $@)
+	klayout -zz -rd def_file=$< -rd gds_file=$@ \
+	    -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    -rd lef_files="$(LEF_FILES)" -rd cell_gds="$(KIT_GDS)" -rd allow_empty='fakeregfile_.*' \
+	    -r flow/gds.py 2>&1 | tee $(BUILD)/gds/gds.log
+
+# hand-off views: LEF, Liberty at SS and FF, netlist, SPEF and constraints
+views: $(BUILD)/views/cattail_ifd_ss.lib $(BUILD)/views/cattail_ifd_ff.lib $(BUILD)/views/cattail_ifd_func.sdc
+
+$(BUILD)/views/cattail_ifd_%.lib: $(BUILD)/final/final.def flow/views.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(dir $@)
+	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(call layout,flow/views.tcl,$(BUILD)/views/views_$*.log)
+
+$(BUILD)/views/cattail_ifd_func.sdc: $(BUILD)/final/final.def flow/views_sdc.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(dir $@)
+	$(call layout,flow/views_sdc.tcl,$(BUILD)/views/views_sdc.log)

@@ -36,3 +36,25 @@ set place_density 0.62
 set scan_chain_count 16
 set core_chain_count 15
 set scan_buffer BUFx2_ASAP7_75t_L
+
+# ports, clock tree and repair
+set port_buffer BUFx2_ASAP7_75t_L
+
+# Clock wires are estimated on M5, the middle of the clock layers, and not with the
+# platform's mean clock wire, which is nearly three times as resistive.
+set clock_estimate_layer M5
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 50
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set axi_delay_limit 10
+set setup_margin 10
+set hold_margin 5
+
+# routing
+# Every net that crosses a macro stack from west to east does so on M6, whose straps
+# already take about an eighth of its tracks, so M6 and M7 keep back less than the lower layers.
+set route_adjustment {M2-M5 0.25 M6-M7 0.1}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
