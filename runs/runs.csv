@@ -5,3 +5,5 @@ placement,47ff6c4,detailed placement,4.0,0.0,-8.2,,,8623,54.01,,placement_first.
 placement,321132d,detailed placement,10.1,0.0,-9.1,0.0994,,8774,54.01,42873,placement_first.rst
 floorplan check,321132d,detailed placement,,,,,,,54.01,,floorplan_check.rst
 own checks,82f9984,detailed placement,,,,,,,,43115,own_checks.rst
+route (1.1:1 outline),b39c4f5,detailed route,24.8,0.0,6.0,0,0,13669,59.1,37282,route_first.rst
+full sign-off (1.1:1 outline),b39c4f5,sign-off,28.5,0.0,4.9,0,0,13669,59.06,37282,route_first.rst
