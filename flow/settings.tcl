@@ -35,6 +35,7 @@ set place_density 0.62
 # scan
 set scan_chain_count 16
 set core_chain_count 15
+set lockup_latch DLLx1_ASAP7_75t_L
 set scan_buffer BUFx2_ASAP7_75t_L
 
 # ports, clock tree and repair
