@@ -22,6 +22,7 @@ SIDES = [
     (r"^dec_", "east"),
     (r"^(s_axi_|axi_clk$|axi_rst_n$|clk$|rst_n$|scan_)", "south"),
 ]
+LATCHES = ("DLL", "DHL")
 FOLLOW = {"BUF": ("A", "Y"), "HB": ("A", "Y"), "INV": ("A", "Y"), "CKINV": ("A", "Y")}
 
 
@@ -259,7 +260,7 @@ def main():
                         found.append(("PIN", pin))
                     continue
                 master = placed.components[inst][0]
-                if master.startswith("SDFH") and pin == "SI":
+                if (master.startswith("SDFH") and pin == "SI") or (master.startswith(LATCHES) and pin == "D"):
                     found.append((inst, pin))
                 elif master.startswith(tuple(FOLLOW)) and pin == "A":
                     output = placed.net_of.get((inst, "Y"))
@@ -267,16 +268,17 @@ def main():
                         queue.append(output)
         return found
 
+    # Chains below core_chain_count hold clk alone. The others hold axi_clk and may cross
+    # once to clk, through a latch that is transparent while axi_clk is low.
     flops = {n for n, (m, _) in placed.components.items() if m.startswith("SDFH")}
-    plain = [n for n, (m, _) in placed.components.items() if m.startswith(("DFF", "DHL", "DLL"))]
-    check(not plain, f"no plain flip-flop or latch left ({len(plain)})")
     count = int(settings["scan_chain_count"])
-    lengths, visited, chain_faults = [], set(), []
+    core_count = int(settings["core_chain_count"])
+    lengths, visited, lockups, chain_faults = [], set(), set(), []
     for chain in range(count):
         net = placed.net_of.get(("PIN", f"scan_in[{chain}]"))
-        members, domains = [], set()
+        members, stages = [], []
         end = None
-        for _ in range(len(flops) + 1):
+        for _ in range(len(flops) + len(placed.components) + 1):
             links = next_links(net) if net else []
             if len(links) != 1:
                 chain_faults.append(f"chain {chain} forks or breaks after {len(members)} flip-flops")
@@ -285,20 +287,55 @@ def main():
             if inst == "PIN":
                 end = pin
                 break
-            if inst in visited:
+            if inst in visited or inst in lockups:
                 chain_faults.append(f"chain {chain} reaches {inst} twice")
                 break
+            if pin == "D":
+                lockups.add(inst)
+                stages.append(("latch", inst, clock_port(inst)))
+                net = placed.net_of.get((inst, "Q"))
+                continue
             visited.add(inst)
             members.append(inst)
-            domains.add(clock_port(inst))
+            stages.append(("flop", inst, clock_port(inst)))
             net = placed.net_of.get((inst, "QN"))
         if end != f"scan_out[{chain}]":
             chain_faults.append(f"chain {chain} ends at {end}")
-        if len(domains) != 1 or None in domains:
-            chain_faults.append(f"chain {chain} spans clocks {sorted(str(d) for d in domains)}")
+        clocks = [clock for kind, _, clock in stages if kind == "flop"]
+        crossings = [index for index in range(1, len(clocks)) if clocks[index] != clocks[index - 1]]
+        latches = [(index, inst, clock) for index, (kind, inst, clock) in enumerate(stages) if kind == "latch"]
+        if None in clocks or not clocks:
+            chain_faults.append(f"chain {chain} has a flip-flop without a clock port")
+        elif chain < core_count:
+            if set(clocks) != {"clk"} or latches:
+                chain_faults.append(f"chain {chain} holds {sorted(set(clocks))} and {len(latches)} latches, not clk alone")
+        elif clocks[0] != "axi_clk" or len(crossings) > 1 or clocks[-1] not in ("axi_clk", "clk"):
+            chain_faults.append(f"chain {chain} runs through clocks {' '.join(clocks[i] for i in [0] + crossings)}")
+        elif crossings and len(latches) != 1:
+            chain_faults.append(f"chain {chain} crosses to clk through {len(latches)} latches")
+        elif latches:
+            index, inst, clock = latches[0]
+            master = placed.components[inst][0]
+            before = [c for kind, _, c in stages[:index] if kind == "flop"]
+            after = [c for kind, _, c in stages[index + 1:] if kind == "flop"]
+            if not crossings or not before or not after or before[-1] != "axi_clk" or after[0] != "clk":
+                chain_faults.append(f"chain {chain} has latch {inst} away from its crossing to clk")
+            elif clock != "axi_clk" or not master.startswith("DLL"):
+                chain_faults.append(f"chain {chain} crosses through {master} {inst} clocked by {clock}, not a latch open on axi_clk low")
         lengths.append(len(members))
-        print(f"      chain {chain:2d}: {len(members)} flip-flops on {', '.join(sorted(str(d) for d in domains))}")
-    check(not chain_faults, f"{count} chains from scan_in to scan_out, one clock each" + (f" ({chain_faults[0]})" if chain_faults else ""))
+        groups = []
+        for kind, inst, clock in stages:
+            label = clock if kind == "flop" else f"latch on {clock}"
+            if groups and groups[-1][0] == label:
+                groups[-1][1] += 1
+            else:
+                groups.append([label, 1])
+        path = ", ".join(f"{number} on {label}" if not label.startswith("latch") else label for label, number in groups)
+        print(f"      chain {chain:2d}: {len(members)} flip-flops ({path})")
+    check(not chain_faults, f"{count} chains from scan_in to scan_out, clk alone or axi_clk then clk behind a lockup latch"
+          + (f" ({chain_faults[0]})" if chain_faults else ""))
+    plain = [n for n, (m, _) in placed.components.items() if m.startswith(("DFF",) + LATCHES) and n not in lockups]
+    check(not plain, f"no plain flip-flop or latch left, lockup latches aside ({len(plain)})")
     check(visited == flops, f"{len(visited)} of {len(flops)} scan flip-flops on a chain")
     mean = sum(lengths) / len(lengths) if lengths else 0
     spread = max(abs(length - mean) / mean for length in lengths) if mean else 1
