@@ -58,6 +58,7 @@ module scan_shift_tb;
   int shifts;
   int compared;
   int flops;
+  int latches;
   int wrong [CHAIN_COUNT];
   int first_wrong [CHAIN_COUNT];
   logic history [CHAIN_COUNT][$];
@@ -65,9 +66,11 @@ module scan_shift_tb;
   initial begin
     longest = 0;
     flops = 0;
+    latches = 0;
     foreach (CHAIN_LENGTH[chain]) begin
       longest = CHAIN_LENGTH[chain] > longest ? CHAIN_LENGTH[chain] : longest;
       flops += CHAIN_LENGTH[chain];
+      latches += CHAIN_LATCHES[chain];
       wrong[chain] = 0;
       first_wrong[chain] = -1;
     end
@@ -76,7 +79,8 @@ module scan_shift_tb;
 
     // Data is driven and the outputs are sampled on the falling edge. After shift k
     // the last flip-flop of a chain of length n holds the bit driven before shift
-    // k - n + 1, inverted once per flip-flop.
+    // k - n + 1, inverted once per flip-flop and inverter. A lockup latch adds neither
+    // a shift nor an inversion.
     for (int shift = 1; shift <= shifts; shift++) begin
       @(negedge scan_clock);
       if (shift > 1) begin
@@ -85,7 +89,7 @@ module scan_shift_tb;
           logic expected;
           source = shift - 1 - CHAIN_LENGTH[chain];
           if (source >= 0) begin
-            expected = history[chain][source] ^ CHAIN_LENGTH[chain][0];
+            expected = history[chain][source] ^ CHAIN_INVERSIONS[chain][0];
             compared++;
             if (scan_out[chain] !== expected) begin
               if (wrong[chain] == 0) begin
@@ -115,7 +119,7 @@ module scan_shift_tb;
         end
       end
       if (failed == 0) begin
-        $display("PASS scan-shift: %0d chains, %0d flip-flops, %0d shifts at 5 ns, %0d bits compared", CHAIN_COUNT, flops, shifts, compared);
+        $display("PASS scan-shift: %0d chains, %0d flip-flops, lockup latches: %0d, %0d shifts at 5 ns, %0d bits compared", CHAIN_COUNT, flops, latches, shifts, compared);
       end else begin
         $display("FAIL scan-shift: %0d of %0d chains shift wrongly", failed, CHAIN_COUNT);
         $error("scan shift failed");
