@@ -73,3 +73,8 @@ reason = "pixel 15 of a reference row lies outside the 8-tap window of every out
 what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "protection and byte offsets have no meaning for this slave, and bits 7:6 of each byte lie above the 6-bit table entries"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "lockup latch of the scan chain that crosses from axi_clk to clk, open while axi_clk is low; it feeds only the SI pin of a clk flip-flop, so it is idle in functional mode"
