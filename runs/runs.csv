@@ -7,3 +7,4 @@ floorplan check,321132d,detailed placement,,,,,,,54.01,,floorplan_check.rst
 own checks,82f9984,detailed placement,,,,,,,,43115,own_checks.rst
 route (1.1:1 outline),b39c4f5,detailed route,24.8,0.0,6.0,0,0,13669,59.1,37282,route_first.rst
 full sign-off (1.1:1 outline),b39c4f5,sign-off,28.5,0.0,4.9,0,0,13669,59.06,37282,route_first.rst
+scan balance,01bd379,detailed placement,11.5,0.0,-9.1,,,7236,54.02,31615,scan_balance.rst
