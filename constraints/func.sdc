@@ -54,12 +54,10 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 # They carry no data in this mode. Each keeps the clock of its chain and the budget of an
 # adjacent neighbour, so that every port is timed.
 set chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_input_delay {*}$core -max 355 $chain_inputs
 set_input_delay {*}$core -min 0 $chain_inputs
 set_output_delay {*}$core -max 355 $chain_outputs
 set_output_delay {*}$core -min 0 $chain_outputs
 set_input_delay {*}$axi -max 355 [get_ports {scan_in[15]}]
 set_input_delay {*}$axi -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$axi -max 355 [get_ports {scan_out[15]}]
-set_output_delay {*}$axi -min 0 [get_ports {scan_out[15]}]
