@@ -116,15 +116,15 @@ ci-flow: global-place
 # the project's own checks beyond the sign-off command
 include scripts/checks.mk
 
-# what CI runs on every landing: the lock, the design and the testbench with its mutants,
-# then the flow through global placement with its checks
+# what CI runs on every landing: the lock, the design and the testbench with its coverage
+# and mutants, then the flow through global placement with its checks
 CI_SIGNOFF_OUT ?= $(BUILD)/signoff_ci
 CI_STEPS := ci-signoff ci-flow
 
 .PHONY: ci ci-signoff
 
 ci-signoff:
-	signoff run signoff/cattail_ifd.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF_OUT) -j $(THREADS)
+	signoff run signoff/cattail_ifd.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT) -j $(THREADS)
 
 ci:
 	@passed=0; failed=0; \
@@ -190,3 +190,18 @@ $(BUILD)/views/cattail_ifd_%.lib: $(BUILD)/final/final.def flow/views.tcl $(LAYO
 $(BUILD)/views/cattail_ifd_func.sdc: $(BUILD)/final/final.def flow/views_sdc.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(dir $@)
 	$(call layout,flow/views_sdc.tcl,$(BUILD)/views/views_sdc.log)
+
+# the whole sign-off from a clean checkout: the routed layout, its GDS and views, the
+# sign-off command, then the own checks on the routed layout with the flow's parasitics
+.PHONY: signoff
+SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_ARGS ?=
+ROUTED_CHECKS := STITCHED_NETLIST=$(BUILD)/final/final.v TIMING_DEF=$(BUILD)/final/final.def \
+	TREE_DEF=$(BUILD)/final/final.def SPEF_SS=$(BUILD)/views/cattail_ifd_ss.spef \
+	SPEF_FF=$(BUILD)/views/cattail_ifd_ff.spef
+
+signoff: gds views
+	status=0; \
+	signoff run signoff/cattail_ifd.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ROUTED_CHECKS) || status=1; \
+	exit $$status
