@@ -1,0 +1,14 @@
+name,figure,value
+cattail_ifd,bench_cycles_per_unit,180
+cattail_ifd,cell_area_um2,6183.9
+cattail_ifd,core_area_um2,13193.4
+cattail_ifd,die_area_um2,13698.6
+cattail_ifd,excepted_endpoints,0
+cattail_ifd,exceptions,1
+cattail_ifd,hold_slack_ns,0.005872
+cattail_ifd,period_ns,0.889
+cattail_ifd,power_mw,72.7614
+cattail_ifd,setup_slack_ns,0.036977
+cattail_ifd,synth_cells,30203
+cattail_ifd,timed_endpoints,41480
+cattail_ifd,wire_length_um,197574
