@@ -104,6 +104,11 @@ picture: doc/layout_placed.png
 doc/layout_placed.png: $(BUILD)/place/place.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
+picture-routed: doc/layout.png
+
+doc/layout.png: $(BUILD)/final/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
 # what CI runs: the flow through global placement, then its checks, equivalence and the
 # early sign-off on the globally placed layout; every check runs, and any failure fails
 ci-flow: global-place
@@ -139,7 +144,7 @@ ci:
 	test $$failed -eq 0
 
 # clock tree, port buffers and repair in both modes
-.PHONY: cts global-route route gds views
+.PHONY: cts global-route route gds views picture-routed
 LAYOUT_COMMON := $(FLOW_COMMON) flow/scenes.tcl constraints/shift.sdc
 
 cts: $(BUILD)/cts/cts.def
