@@ -3,8 +3,7 @@ Design review
 
 The plan was reviewed against the requirements alone, by working concrete cases through
 it. Each finding below was shown with a failing case, and the specification carries its
-fix. The last column names the test or run that covers it and says whether that test or
-run exists yet.
+fix. The last column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +31,8 @@ run exists yet.
      - The registered core reset overrides the stall in every clock-gate enable. SRAM
        enables and input readies stay low during reset.
      - Testbench run with a core reset while ``dec_ready`` is low, and the four-state
-       reset simulation with ``dec_ready`` held low (not yet written).
+       reset simulation with ``dec_ready`` held low on the RTL, the synthesized and the
+       routed netlist.
    * - R3
      - A shadow that loaded whenever the rate stage was idle loaded in a gap inside a
        unit, so one pair was rated partly with the old table and partly with the new.
@@ -46,7 +46,7 @@ run exists yet.
      - medium
      - The chip drives both clock ports from its scan clock in ``shift``. The integration
        notes state it.
-     - Scan shift simulation with both clocks at 5 ns (not yet written), integration
+     - Scan shift simulation of the routed netlist with both clocks at 5 ns, integration
        notes.
    * - R5
      - With ``scan_en`` held at 1, the timer saw no clock edge through the clock gates,
@@ -54,8 +54,8 @@ run exists yet.
      - medium
      - The ``shift`` constraints leave ``scan_en`` free with an input delay, and ``func``
        holds it at 0.
-     - Sign-off timing in ``shift`` at SS and FF, and the flow's hold report in ``shift``
-       after the tree (not yet run).
+     - Sign-off timing in ``shift`` at SS, TT and FF on the routed layout, and the flow's
+       hold report in ``shift`` after the tree and after routing.
    * - R6
      - The core was sized from the synthesized area with plain flip-flops, which the scan
        swap then made 25% larger, so placement started at 56 to 58%.
