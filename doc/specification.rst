@@ -407,6 +407,10 @@ it, and the plane and source stacks stay whole.
 
 Signals and clocks route on M1 to M7. The grid has M1 and M2 rails, M5 to M7 straps, an
 M5 grid over each macro's M4 pins, and M8 and M9 straps for power alone, with the block's
-supply pins on M9. The static drop stays within 3% per rail at TT with 2 mW per SRAM.
+supply pins on M9. M7 and M8 straps stand at 5.4 and 10.8 um, half the 21.6 um pitch of
+M9, and the source macros get M5 straps of 0.312 um at 1.08 um, against 0.12 um at
+2.16 um over the reference and plane macros, because they draw as much current from half
+the area. The static drop stays within 3% per rail at TT with 2 mW per SRAM added to each
+macro's own power.
 Cells use LVT and RVT, and SLVT only where a path needs it, at most 35% of cells.
 Flip-flops and clock buffers are LVT.
