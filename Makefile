@@ -197,7 +197,8 @@ $(BUILD)/views/cattail_ifd_func.sdc: $(BUILD)/final/final.def flow/views_sdc.tcl
 	$(call layout,flow/views_sdc.tcl,$(BUILD)/views/views_sdc.log)
 
 # the whole sign-off from a clean checkout: the routed layout, its GDS and views, the
-# sign-off command, then the own checks on the routed layout with the flow's parasitics
+# sign-off command, the floorplan check on the placed layout, then the own checks on the
+# routed layout with the flow's parasitics
 .PHONY: signoff
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_ARGS ?=
@@ -208,5 +209,6 @@ ROUTED_CHECKS := STITCHED_NETLIST=$(BUILD)/final/final.v TIMING_DEF=$(BUILD)/fin
 signoff: gds views
 	status=0; \
 	signoff run signoff/cattail_ifd.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ROUTED_CHECKS) || status=1; \
 	exit $$status
