@@ -10,3 +10,4 @@ full sign-off (1.1:1 outline),b39c4f5,sign-off,28.5,0.0,4.9,0,0,13669,59.06,3728
 scan balance,01bd379,detailed placement,11.5,0.0,-9.1,,,7236,54.02,31615,scan_balance.rst
 route (1.3:1 outline),334a0c8,detailed route,29.8,0.0,4.3,0,0,13698.6,,38233,signoff_routed.rst
 full sign-off (1.3:1 outline),334a0c8,sign-off,37.0,0.0,5.9,0,0,13698.6,59.71,38233,signoff_routed.rst
+full sign-off PASS (1.3:1 outline),3ba3109,sign-off,37.0,0.0,5.9,0,0,13698.6,59.71,38233,signoff_routed.rst

@@ -121,7 +121,16 @@ The run's summary, in the order the checks ended::
     frozen, antenna, rebuilt, levels, faults
 
 The run wrote ``runs/signoff.csv`` as asked, and the ``record`` row of ``signoff/pending``
-was then removed (commit 3ba3109). The ``rtl`` check proved 7,304 of 8,033 register next
+was then removed (commit 3ba3109). ``make signoff THREADS=8`` at that commit, on the same
+layout, then passed::
+
+    PASS  record       15 of 15 items passed
+    SIGNOFF PASS cattail_ifd: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+    faults
+
+Its figures equal those above, and its own checks passed again. The floorplan and scan
+check on the placed layout, run alone at commit 3b022cf, passed (54.02% at placement
+start, aspect 1.301, chains of 496 to 497). The ``rtl`` check proved 7,304 of 8,033 register next
 states and left 729 of them to 64 random runs of 20,000 cycles, which found no
 difference. ``antenna`` has nothing to judge on this kit, and ``levels`` nothing in a
 flat design.
