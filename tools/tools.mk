@@ -3,6 +3,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 KIT_LIBRARIES := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
+# commands that CI expects on PATH
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
 TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -1; laypnr --version 2>/dev/null | head -1; eqcheck --version 2>/dev/null | head -1)
 
 # synthesize OUT_DIR FILE_LIST COLUMNS
