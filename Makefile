@@ -26,9 +26,9 @@ define stamp
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan global-place place check-floorplan eqcheck early picture ci-flow FORCE
+.PHONY: all synth floorplan global-place place check-floorplan equivalence early picture ci-flow tools-present FORCE
 
-all: place check-floorplan eqcheck picture early
+all: place check-floorplan equivalence picture early
 
 # synthesis
 synth: $(BUILD)/synth/cattail_ifd.v
@@ -75,7 +75,7 @@ check-floorplan: $(BUILD)/floorplan/floorplan.def $(PLACED)
 # equivalence of the stitched netlist with the RTL, scan_en held at 0
 EQUIVALENCE := $(BUILD)/equivalence
 
-eqcheck: $(EQUIVALENCE)/report.json
+equivalence: $(EQUIVALENCE)/report.json
 
 $(EQUIVALENCE)/inputs.sha256: FORCE | $(BUILD)/global_place/global_place.def
 	$(call stamp,$@,$(BUILD)/global_place/global_place.v $(RTL_FILES) $(EQUIVALENCE_JOB) scripts/remove_ports.py,columns=$(COLUMNS) $(TOOL_VERSIONS))
@@ -114,9 +114,15 @@ doc/layout.png: $(BUILD)/final/final.def flow/picture.tcl
 ci-flow: global-place
 	status=0; \
 	$(MAKE) check-floorplan PLACED=$(BUILD)/global_place/global_place.def || status=1; \
-	$(MAKE) eqcheck || status=1; \
+	$(MAKE) equivalence || status=1; \
 	$(MAKE) early EARLY_DEF=$(BUILD)/global_place/global_place.def EARLY_OUT=$(BUILD)/signoff_early_ci || status=1; \
 	exit $$status
+
+# every command the flow and the checks call
+tools-present:
+	@for tool in signoff $(TOOL_COMMANDS) openroad verilator klayout; do \
+	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
 
 # the project's own checks beyond the sign-off command
 include scripts/checks.mk

@@ -98,7 +98,7 @@ junction in chain 15 was reported on the placed layout with ideal clocks:
      - 794.3
      - 30.0
 
-``make eqcheck BUILD=build/dft`` proves the stitched netlist equal to the RTL with
+``make equivalence BUILD=build/dft`` proves the stitched netlist equal to the RTL with
 ``scan_en`` at 0 (EQUIVALENT, exit 0, 18 s), with no setting added for the latch.
 
 Not checked
