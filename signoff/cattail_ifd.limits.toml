@@ -72,3 +72,8 @@ output_ns = [0.0, 0.980]
 [[goal]]
 figure = "bench_cycles_per_unit"
 max = 180
+
+# outline at 54% starting utilization, 1.3:1 (131.004 x 100.710 um core in a 133.164 x 102.870 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 13700
