@@ -410,7 +410,8 @@ M5 grid over each macro's M4 pins, and M8 and M9 straps for power alone, with th
 supply pins on M9. M7 and M8 straps stand at 5.4 and 10.8 um, half the 21.6 um pitch of
 M9, and the source macros get M5 straps of 0.312 um at 1.08 um, against 0.12 um at
 2.16 um over the reference and plane macros, because they draw as much current from half
-the area. The static drop stays within 3% per rail at TT with 2 mW per SRAM added to each
-macro's own power.
+the area. The static drop stays within 3% per rail at TT with 2 mW per SRAM. Sign-off
+adds these 2 mW to each register file's own power from Liberty (about 6.2 mW), so the
+drop is taken with about 8.2 mW in every macro, a larger load than the limit assumes.
 Cells use LVT and RVT, and SLVT only where a path needs it, at most 35% of cells.
 Flip-flops and clock buffers are LVT.
