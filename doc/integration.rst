@@ -1,57 +1,201 @@
 Cattail-IFD integration notes
 =============================
 
-One ``cattail_ifd`` macro sits in each encoder core, between the motion-refinement
-stage, which feeds its three input streams, and the mode-decision stage, which takes its
-decisions. These notes list what the core integrator must provide and what the macro
-assumes.
+.. |signoff| replace:: ``make signoff`` at commit 3ba3109
+
+``cattail_ifd`` chooses the AV1 dual interpolation filter for each 8x8 luma unit of an
+encoder core, and one macro sits in each of the chip's eight cores. It is one flat
+ASAP7 block with a die of 133.164 x 102.870 um (13,698.6 um2) around a core of
+131.004 x 100.710 um. It holds 38,233 standard cells and seven register files,
+and runs ``clk`` at 889 ps at SS (0.63 V, 100 C) with ``axi_clk`` at half that rate.
+
+Every timing, drop, power and scan figure below comes from the whole sign-off run of the
+routed layout (|signoff|) or from the project's own checks that this target runs after
+it on the same layout. Pin and grid figures are those of the abstract.
+Ports, fields and registers are given in the Cattail-IFD interface description.
+
+Views
+-----
+
+============= ======================================= ============== ===============================
+View          File                                    Target         Made from
+============= ======================================= ============== ===============================
+layout        ``build/gds/cattail_ifd.gds``           ``make gds``   routed DEF, kit cell layouts
+abstract      ``build/views/cattail_ifd.lef``         ``make views`` routed database
+netlist       ``build/views/cattail_ifd.v``           ``make views`` routed database
+parasitics    ``build/views/cattail_ifd_ss.spef``,    ``make views`` routed wires
+              ``build/views/cattail_ifd_ff.spef``
+timing models ``build/views/cattail_ifd_ss.lib``,     ``make views`` netlist, SPEF, ``func`` SDC
+              ``build/views/cattail_ifd_ff.lib``
+constraints   ``build/views/cattail_ifd_func.sdc``,   ``make views`` both modes on the routed tree
+              ``build/views/cattail_ifd_shift.sdc``
+============= ======================================= ============== ===============================
+
+Each Liberty model is written in a session that loads only its corner (SS at 0.63 V
+and 100 C, FF at 0.77 V and 0 C), because with both corners loaded the fast model takes
+the slow clock-to-output delays. The models are made from the ``func`` constraints with
+``set_driving_cell`` removed, since the model would otherwise count the boundary driver
+into every arc. They cover ``func`` only, and ``shift`` is timed on the netlist with the
+SPEF and the shift SDC. The models carry the insertion delay of each clock as
+clock-tree-path arcs. Both SPEF files come from the one set of extraction rules that
+the kit has, and they differ only in rounding. The corner lies in the cell libraries.
+
+Port budgets count from the mean clock arrival at the registers. The hand-off SDC files
+therefore give each budget against a register clock pin chosen at that arrival at SS,
+and they apply to the flat netlist with its SPEF, not to the models.
+
+The seven register files (five ``fakeregfile_128x64`` and two ``fakeregfile_32x46``)
+are instances in the netlist and empty cells in the GDS, since the kit has no layout for
+them. The chip must merge their layouts. Their Liberty views are typical only and are
+used at every corner with a 10% derate, so every register-file arc in both models is a
+typical arc, and every path, power and drop figure that involves a register file is an
+estimate. A register file delivered for the chip must behave as the project's model does
+(Cattail-IFD specification, section Memories), because the stall relies on read data
+that holds while ``ren_in`` is low.
+
+Pins and supply
+---------------
+
+Coordinates are from the abstract, unrotated, with the origin at the south-west corner.
+No pin stands on the north edge.
+
+====== ================================================= ===== ====================
+Side   Ports                                             Layer Span (um)
+====== ================================================= ===== ====================
+west   ``desc_*``, ``ref_*``, ``src_*``                  M4    y 2.0 to 100.8
+east   ``dec_valid``, ``dec_ready``, ``dec_data``        M4    y 2.0 to 32.0
+south  ``rst_n``, ``scan_in`` and ``scan_out`` in chain  M5    x 34.0 to 80.3
+       order, ``clk``, ``scan_en``
+south  ``axi_clk``, ``axi_rst_n``, ``s_axi_*``           M5    x 98.4 to 131.0
+supply ``VDD``, ``VSS``                                  M9    y 1.071 to 101.799
+====== ================================================= ===== ====================
+
+Signals and clocks use M1 to M7, and M8 and M9 carry power only. The grid of the block
+has M8 straps at 10.8 um and M9 straps at 21.6 um. Its supply pins are six pairs of
+vertical M9 straps, 1.6 um wide, with their west edges at x = 2.28 + 21.6k um for
+``VSS`` and x = 5.48 + 21.6k um for ``VDD`` (k = 0 to 5). The abstract obstructs every
+layer from M1 to M9 over the whole outline. The chip's grid must therefore run its M9
+straps over the block exactly on these pin straps and feed them from M8 outside the
+block, and no chip routing or M8 strap may cross the block. The sign-off drop holds each
+pin strap at the supply over its whole length. The drop along the chip's M9 over the
+block therefore belongs to the chip, and feeding each strap from both the north and the
+south edge keeps it small.
+
+Static drop
+-----------
+
+Sign-off measures the static drop of each rail at TT on the workload, with ideal
+supplies at the six M9 pin straps of that rail.
+
+======= ================ ===================================== ===== ===========
+Rail    Drop             Worst at                              Limit Run
+======= ================ ===================================== ===== ===========
+``VDD`` 1.65% (11.5 mV)  ``u_src_store.u_src_mem0.u_macro``    3%    |signoff|
+``VSS`` 1.75% (12.3 mV)  ``u_src_store.u_src_mem1.u_macro``    3%    |signoff|
+======= ================ ===================================== ===== ===========
+
+The check counts each register file at its power from Liberty on the workload
+(6.18 mW to 6.19 mW) plus the 2 mW of the specification. It therefore assumes about
+8.2 mW in each register file, more than the 2 mW per SRAM of the specification. The
+power of the block on the workload at TT is 72.76 mW, 57.29 mW of it in the register
+files with the added 14 mW included. A register file that draws more than this
+assumption invalidates the figure. The drop of the chip grid up to the M9 pins adds to
+that of the block, and the 3% limit is shared between the two levels. This leaves 1.35%
+on ``VDD`` and 1.25% on ``VSS`` for the chip grid at this block.
 
 Clocks
 ------
 
-``clk`` and ``axi_clk`` come from one source. In functional operation ``axi_clk`` is
-``clk`` divided by 2, with its rising edges aligned with every other rising edge of
-``clk``. Paths between the two clocks are timed as single-cycle paths of 889 ps, with no
-synchronizer, so the two clock trees at chip level must keep that alignment.
+``clk`` and ``axi_clk`` come from one source. In ``func`` the chip divides ``clk`` by 2
+for ``axi_clk``, whose rising edges are aligned with every other rising edge of ``clk``.
+The clocks are synchronous, and paths between them are timed as single-cycle paths of
+889 ps with no synchronizer. The block was timed with the edges of both ports aligned,
+and any skew between the two ports at chip level must be covered by the chip timing
+with the models.
 
-In scan shift the chip must drive both clock ports from its scan clock, bypassing the
-divider. A divider clocked by the scan clock would give the ``axi_clk`` chain only half
-the shift edges of the ``clk`` chains, and its own flip-flop would shift data too, so
-every pattern would load wrongly.
+The chip balances its trees to the insertion delay of the block, counted from each
+port to the mean arrival at the registers and register-file clock pins.
 
-The macro's insertion delay is at most 350 ps on both clocks, and its skew over all
-registers and macro clock pins within 80 ps. Port budgets count from the mean clock
-arrival at the registers, so a neighbour balanced to the same insertion delay sees the
-budgets as stated in the interface description.
+===================================== ====== ====== ====== ============================
+Figure (ps)                           SS     TT     FF     Run
+===================================== ====== ====== ====== ============================
+``clk`` mean arrival                  227.7  166.8  133.0  |signoff|
+``axi_clk`` mean arrival              234.9  172.9  137.9  |signoff|
+latest clock pin, both clocks         258.1         152.1  own check ``clock-targets``
+skew, both clocks and register files  24.6          19.5   own check ``clock-targets``
+===================================== ====== ====== ====== ============================
 
-Decision receiver
------------------
+The own check takes late arrivals with the 5% derate of the constraints, which puts its
+figures about 5% above arrivals without derate. The largest skew of one clock in sign-off is
+30.2 ps, and the registers on port paths lie within 12.0 ps of the mean arrival of their
+clock. The specification asks for at most 350 ps of insertion delay and 80 ps of skew.
 
-The registered copy of ``dec_ready`` freezes the whole pipeline. The receiver must hold
-``dec_ready`` high whenever it has room, and must never wait for ``dec_valid`` before
-raising it (Cattail-IFD interface, section Rules for the decision receiver). A receiver
-that does deadlocks the block.
+=================== ========== ========== ==========
+Worst slack (ps)    SS         TT         FF
+=================== ========== ========== ==========
+setup, ``func``     +37.0      +181.7     +237.0
+hold, ``func``      +20.9      +11.3      +5.9
+setup, ``shift``    +2,269.5   +2,341.3   +2,378.9
+hold, ``shift``     +20.9      +11.3      +5.9
+=================== ========== ========== ==========
 
-Resets
-------
+These slacks come from |signoff|. The worst hold paths end on scan inputs (``SI``).
 
-``rst_n`` and ``axi_rst_n`` are synchronous to their clocks and may be asserted
-separately. During a core reset all three senders must withdraw valid and discard every
-unit that the block has not decided. After it they restart together with a new unit
-(Cattail-IFD interface, section Resets).
+Scan
+----
 
-Rate table
-----------
+In ``shift`` the chip drives its scan clock onto both ``clk`` and ``axi_clk`` at up to
+200 MHz, bypassing its divider, with the edges aligned at the ports. A divider clocked
+by the scan clock would give the ``axi_clk`` flip-flops only half the shift edges, and
+the divider flip-flop would shift as well, so every pattern would load wrongly.
 
-Software follows the COMMIT sequence of the interface description to change the table.
-The table after reset gives sensible decisions without software.
+There are sixteen chains, each from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14
+hold the ``clk`` flip-flops, cut by x into strips of nearly equal count from west to
+east. Each chain runs north through the west half of its strip and back south through
+the east half. Chain 15 starts at ``scan_in[15]`` and walks through all 329 ``axi_clk``
+flip-flops, each time to the nearest one. It then passes the lockup latch
+``scan_lockup_latch`` (``DLLx1_ASAP7_75t_L``), which is clocked by ``axi_clk`` and open
+while that clock is low, and walks through the 168 ``clk`` flip-flops nearest the
+``axi_clk`` domain to ``scan_out[15]``. The latch changes its output on the falling
+edge, half a shift period away from the capturing ``clk`` edge, so the junction does not
+depend on the skew between the two ports.
 
-Memories
---------
+======= =============================== ================ ==============
+Chain   Clock                           Flip-flops       End to end
+======= =============================== ================ ==============
+0       ``clk``                         496              not inverted
+1 to 14 ``clk``                         497              inverted
+15      ``axi_clk``, latch, ``clk``     329 + 168 = 497  inverted
+======= =============================== ================ ==============
 
-The seven register-file macros (``fakeregfile_128x64`` and ``fakeregfile_32x46``) are
-modelled by the project's own behavioural models. Read data appears after the ``rclk``
-edge that samples ``ren_in`` high and holds while ``ren_in`` is low. The stall relies on
-that hold. A macro delivered for the chip must behave the same way. The macros' timing
-views are typical only, so every timing figure that involves a macro pin is an estimate,
-derated by 10% in the constraints.
+The chains were traced in the routed netlist by the own check ``scan-shift`` after
+|signoff|, which then shifted 697 times at 5 ns with both clocks from one source and
+compared 3,201 bits. The scan flip-flops (``SDFH*``) have only a ``QN`` output, and each
+link runs from ``QN`` to the next ``SI``. A bit is therefore inverted once per
+flip-flop, and the latch does not invert it.
+
+``scan_en`` is held at 0 in ``func``, where the constraints set it constant. In
+``shift`` it has an input delay of 0 ps to 1000 ps against both clocks, counted from the
+mean clock arrival. The chip must change it no earlier than the scan clock edge and
+settle it within 1000 ps of that edge. The scan ports have the same 0 ps to 1000 ps in
+``shift`` and 0 ps to 355 ps in ``func``. ``scan_in[15]`` is timed against ``axi_clk``
+and every other scan port against ``clk``. The register-file enables are held low while
+``scan_en`` is high.
+
+Resets, receiver and rate table
+-------------------------------
+
+Both resets are synchronous and registered on entry, and they may be asserted
+separately. During a core reset every sender must withdraw valid and discard the units
+not yet decided, and after it the three streams restart together with a new unit
+(Cattail-IFD interface description, section Resets).
+
+The receiver must hold ``dec_ready`` high whenever it has room, without waiting for
+``dec_valid`` or for the block to accept an input, because a registered copy of
+``dec_ready`` freezes the whole pipeline and the block deadlocks otherwise (Cattail-IFD
+interface description, section Rules for the decision receiver).
+
+Software changes the rate table only by the COMMIT sequence, writing the ``RATEn``
+registers while ``COMMIT`` reads 0 and then setting it (Cattail-IFD interface
+description, section Table update). The table comes out of reset with the values of the
+specification (Cattail-IFD specification, section Rate), so software need not write it.
