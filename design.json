@@ -59,6 +59,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=backpressure +seed=4",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=buffering",

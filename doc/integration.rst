@@ -12,7 +12,7 @@ and runs ``clk`` at 889 ps at SS (0.63 V, 100 C) with ``axi_clk`` at half that r
 Every timing, drop, power and scan figure below comes from the whole sign-off run of the
 routed layout (|signoff|) or from the project's own checks that this target runs after
 it on the same layout. Pin and grid figures are those of the abstract.
-Ports, fields and registers are given in the Cattail-IFD interface description.
+Ports, fields and registers are given in the Cattail-IFD interface.
 
 Views
 -----
@@ -188,12 +188,12 @@ Resets, receiver and rate table
 Both resets are synchronous and registered on entry, and they may be asserted
 separately. During a core reset every sender must withdraw valid and discard the units
 not yet decided, and after it the three streams restart together with a new unit
-(Cattail-IFD interface description, section Resets).
+(Cattail-IFD interface, section Resets).
 
 The receiver must hold ``dec_ready`` high whenever it has room, without waiting for
 ``dec_valid`` or for the block to accept an input, because a registered copy of
 ``dec_ready`` freezes the whole pipeline and the block deadlocks otherwise (Cattail-IFD
-interface description, section Rules for the decision receiver).
+interface, section Rules for the decision receiver).
 
 Software changes the rate table only by the COMMIT sequence, writing the ``RATEn``
 registers while ``COMMIT`` reads 0 and then setting it (Cattail-IFD interface

@@ -78,3 +78,24 @@ reason = "protection and byte offsets have no meaning for this slave, and bits 7
 what = "latch"
 names = ["scan_lockup_latch"]
 reason = "lockup latch of the scan chain that crosses from axi_clk to clk, open while axi_clk is low; it feeds only the SI pin of a clk flip-flop, so it is idle in functional mode"
+
+# stall, reset override and broadcast faults
+[[fault]]
+patch = "tests/cases/faults/stall_plane_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/stall_src_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/stall_row_gate.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/bcast_coef_h_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/reset_desc_gate.patch"
+fails = "bench"

@@ -56,6 +56,7 @@ module cattail_ifd_tb;
 
   string test_name;
   int seed;
+  int unit_seed;
   bench_random core_random;
   bench_random axi_random;
   unit_maker maker;
@@ -125,6 +126,10 @@ module cattail_ifd_tb;
   int multi_version_units;
   longint first_decision_cycle;
   longint last_decision_cycle;
+  longint stalled_cycles;
+  longint first_decision_stalled;
+  longint last_decision_stalled;
+  logic [63:0] decision_digest;
   longint last_progress_cycle;
 
   // driver settings, written by the test sequences between edges
@@ -133,6 +138,7 @@ module cattail_ifd_tb;
   bit offer_gaps;
   bit random_ready;
   int ready_burst_max;
+  bit mixed_bursts;
   bit hold_ready_low;
   int reset_request;
   bit check_first_transfer;
@@ -285,9 +291,13 @@ module cattail_ifd_tb;
                      units[index].step, lowest, highest, word, fields(word), report));
     decided++;
     entry_cycle.delete(index);
-    if (first_decision_cycle < 0)
+    if (first_decision_cycle < 0) begin
       first_decision_cycle = cycle;
+      first_decision_stalled = stalled_cycles;
+    end
     last_decision_cycle = cycle;
+    last_decision_stalled = stalled_cycles;
+    decision_digest = {decision_digest[62:0], decision_digest[63]} ^ word;
     last_progress_cycle = cycle;
   endtask
 
@@ -344,6 +354,19 @@ module cattail_ifd_tb;
       units_total = restart + 4;
   endtask
 
+  // single cycles and short, medium and long bursts, the longest within the receiver rule
+  function automatic int burst_cycles();
+    int kind;
+    kind = core_random.below(10);
+    if (kind < 4)
+      return 1;
+    if (kind < 7)
+      return core_random.between(2, 8);
+    if (kind < 9)
+      return core_random.between(9, 60);
+    return core_random.between(61, 400);
+  endfunction
+
   function automatic bit offer(int stream, bit forced);
     if (forced)
       return 1;
@@ -374,6 +397,10 @@ module cattail_ifd_tb;
         fail($sformatf("input readies %b high in a cycle after dec_ready was low", {desc_ready,
                        ref_ready, src_ready}));
     end
+
+    // a stalled cycle is counted at the edge that the stall register held back
+    if (!ready_q)
+      stalled_cycles++;
     ready_q = dec_ready;
 
     // decision port
@@ -474,6 +501,9 @@ module cattail_ifd_tb;
       ready_low_left = 0;
     end else if (ready_low_left > 0) begin
       ready_low_left--;
+      dec_ready <= 0;
+    end else if (mixed_bursts && dec_ready && core_random.below(50) == 0) begin
+      ready_low_left = burst_cycles() - 1;
       dec_ready <= 0;
     end else if (random_ready && dec_ready && core_random.below(100) < 4) begin
       ready_low_left = (core_random.below(10) == 0) ? core_random.between(100, ready_burst_max)
@@ -987,31 +1017,65 @@ module cattail_ifd_tb;
     end
   endtask
 
-  task automatic run_workload();
+  task automatic read_columns(output int columns);
     logic [31:0] data;
     logic [1:0] response;
-    int columns;
-    int per_unit;
-    int limit;
-    units_total = 48;
     axi_edge();
     axi_read(ADDR_CONFIG, data, response);
     columns = data;
     if (response !== 2'(RESP_OKAY) || (columns != 1 && columns != 2))
       fail($sformatf("CONFIG reads %h", data));
+  endtask
+
+  task automatic run_workload();
+    int columns;
+    int per_unit;
+    int limit;
+    units_total = 48;
+    read_columns(columns);
     wait_drained(units_total * 400 + 2000);
     if (decided < 2)
       fail("no decisions");
     per_unit = int'((last_decision_cycle - first_decision_cycle + (decided - 1) / 2)
                     / (decided - 1));
     limit = 360 / columns;
-    $display("workload: %0d units from cycle %0d to %0d at COLUMNS %0d", decided,
-             first_decision_cycle, last_decision_cycle, columns);
+    $display("workload: %0d units from cycle %0d to %0d at COLUMNS %0d, decision digest %h",
+             decided, first_decision_cycle, last_decision_cycle, columns, decision_digest);
     $display("FIGURE cycles_per_unit %0d", per_unit);
     if (decided < 40)
       fail("fewer than 40 units decided");
     if (per_unit > limit)
       fail($sformatf("%0d cycles per unit, more than %0d", per_unit, limit));
+  endtask
+
+  // the workload's units with every stream offered and dec_ready in random bursts
+  task automatic run_backpressure();
+    int columns;
+    longint window;
+    longint stalled;
+    real per_unit;
+    real net_per_unit;
+    units_total = 48;
+    mixed_bursts = 1;
+    read_columns(columns);
+    wait_drained(units_total * 800 + 2000);
+    mixed_bursts = 0;
+    if (decided < 40)
+      fail("fewer than 40 units decided");
+    window = last_decision_cycle - first_decision_cycle;
+    stalled = last_decision_stalled - first_decision_stalled;
+    per_unit = real'(window) / real'(decided - 1);
+    net_per_unit = real'(window - stalled) / real'(decided - 1);
+    $display("backpressure: %0d units from cycle %0d to %0d at COLUMNS %0d, decision digest %h",
+             decided, first_decision_cycle, last_decision_cycle, columns, decision_digest);
+    $display("backpressure: %0d cycles, stall register low in %0d of them", window, stalled);
+    $display("backpressure: %.2f cycles per unit, %.2f net of stalled cycles (%0d over %0d)",
+             per_unit, net_per_unit, window - stalled, decided - 1);
+    if (stalled * 5 < window)
+      fail("dec_ready low in less than a fifth of the cycles");
+    if (net_per_unit > real'(360 / columns) + 0.5)
+      fail($sformatf("%.2f cycles per unit net of stalls, more than %0d", net_per_unit,
+                     360 / columns));
   endtask
 
   // one stream offered alone fills the block's buffering for it and then stops
@@ -1530,7 +1594,11 @@ module cattail_ifd_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    maker = new(test_name, 32'h9e37_79b9 ^ 32'(seed * 7919));
+
+    // backpressure takes the workload's units, and its seed drives dec_ready alone
+    unit_seed = (test_name == "backpressure") ? 1 : seed;
+    maker = new((test_name == "backpressure") ? "workload" : test_name,
+                32'h9e37_79b9 ^ 32'(unit_seed * 7919));
     core_random = new(32'h85eb_ca6b ^ 32'(seed * 104729));
     axi_random = new(32'hc2b2_ae35 ^ 32'(seed * 15485863));
 
@@ -1560,6 +1628,11 @@ module cattail_ifd_tb;
     transferred = '{0, 0, 0};
     random_ready = 0;
     ready_burst_max = 400;
+    mixed_bursts = 0;
+    stalled_cycles = 0;
+    first_decision_stalled = 0;
+    last_decision_stalled = 0;
+    decision_digest = '0;
     hold_ready_low = 0;
     reset_request = 0;
     check_first_transfer = 1;
@@ -1614,6 +1687,7 @@ module cattail_ifd_tb;
 
     case (test_name)
       "workload": run_workload();
+      "backpressure": run_backpressure();
       "stalls": run_stalls();
       "buffering": run_buffering();
       "reset_stall": run_reset_stall();
