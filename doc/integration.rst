@@ -197,5 +197,5 @@ interface, section Rules for the decision receiver).
 
 Software changes the rate table only by the COMMIT sequence, writing the ``RATEn``
 registers while ``COMMIT`` reads 0 and then setting it (Cattail-IFD interface
-description, section Table update). The table comes out of reset with the values of the
+section Table update). The table comes out of reset with the values of the
 specification (Cattail-IFD specification, section Rate), so software need not write it.
