@@ -196,6 +196,6 @@ The receiver must hold ``dec_ready`` high whenever it has room, without waiting 
 interface, section Rules for the decision receiver).
 
 Software changes the rate table only by the COMMIT sequence, writing the ``RATEn``
-registers while ``COMMIT`` reads 0 and then setting it (Cattail-IFD interface
+registers while ``COMMIT`` reads 0 and then setting it (Cattail-IFD interface,
 section Table update). The table comes out of reset with the values of the
 specification (Cattail-IFD specification, section Rate), so software need not write it.
