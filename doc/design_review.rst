@@ -32,7 +32,8 @@ fix. The last column names the test or run that covers it.
        enables and input readies stay low during reset.
      - Testbench run with a core reset while ``dec_ready`` is low, and the four-state
        reset simulation with ``dec_ready`` held low on the RTL, the synthesized and the
-       routed netlist.
+       routed netlist. The sign-off fault that drops the reset from the descriptor
+       queue's clock-gate enable fails that testbench run.
    * - R3
      - A shadow that loaded whenever the rate stage was idle loaded in a gap inside a
        unit, so one pair was rated partly with the old table and partly with the new.
