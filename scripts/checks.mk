@@ -87,7 +87,11 @@ reset-x: cell-models
 	done; \
 	exit $$failed
 
-# worst slack through the stall and broadcast registers at SS and FF
+# worst slack from the stall and broadcast registers at SS and FF, the endpoints they
+# reach, and any exception on their paths
+STALL_SLACK_HEADER := group corner registers setup_ps hold_ps rf_setup rf_hold scan_hold \
+	flop_d rf_enable rf_other icg_enable ports scan_in other reached unconstr exceptions
+
 stall-slack:
 	@$(call require,$@,$(TIMING_DEF) $(FUNC_SDC) $(SPEF_SS) $(SPEF_FF))
 	@mkdir -p $(CHECKS)/stall_slack
@@ -95,20 +99,51 @@ stall-slack:
 	for corner in SS FF; do \
 	    spef=$$([ $$corner = SS ] && echo "$(SPEF_SS)" || echo "$(SPEF_FF)"); \
 	    log=$(CHECKS)/stall_slack/$$corner.log; \
-	    rm -f $(CHECKS)/stall_slack/$$corner.txt; \
+	    rm -f $(CHECKS)/stall_slack/$$corner.txt $(CHECKS)/stall_slack/$${corner}_*.txt; \
 	    status=0; \
 	    SLACK_TABLE=$(CHECKS)/stall_slack/$$corner.txt \
 	    $(call timing_session,scripts/stall_slack.tcl,$$corner,$$log,$$spef,$(TIMING_DEF),$(CLOCK_TREE)) || status=$$?; \
-	    grep '^PASS stall-slack\|^FAIL stall-slack' $$log || true; \
+	    grep '^constraints:\|^PASS stall-slack\|^FAIL stall-slack' $$log || true; \
 	    if [ $$status -ne 0 ] || ! grep -q '^PASS stall-slack' $$log; then \
 	        failed=1; \
 	        grep -q '^FAIL stall-slack' $$log || { tail -n 5 $$log; echo "FAIL stall-slack $$corner: the timing session ended without a result (exit $$status)"; }; \
 	    fi; \
 	done; \
-	{ printf '%-13s %-3s %9s %9s %9s\n' group corner registers setup_ps hold_ps; \
+	{ printf '%-13s %-6s %9s' $(wordlist 1,3,$(STALL_SLACK_HEADER)); \
+	  printf ' %10s' $(wordlist 4,100,$(STALL_SLACK_HEADER)); echo; \
 	  cat $(CHECKS)/stall_slack/SS.txt $(CHECKS)/stall_slack/FF.txt 2>/dev/null || true; } | tee $(CHECKS)/stall_slack/table.txt; \
+	cat $(CHECKS)/stall_slack/SS_worst.txt $(CHECKS)/stall_slack/FF_worst.txt > $(CHECKS)/stall_slack/worst.txt 2>/dev/null || true; \
 	if [ $$failed -ne 0 ]; then exit 1; fi; \
-	echo "PASS stall-slack: stall and broadcast groups met at SS and FF"
+	echo "PASS stall-slack: stall and broadcast groups met at SS and FF, every reached endpoint constrained, no exception on their paths"
+
+# worst setup and hold at the register-file inputs at SS and FF, a report in the mode of
+# FUNC_SDC (run again with FUNC_SDC=constraints/shift.sdc for shift), not an own check
+MACRO_MODE = $(basename $(notdir $(FUNC_SDC)))
+
+.PHONY: macro-pins
+
+macro-pins:
+	@$(call require,$@,$(TIMING_DEF) $(FUNC_SDC) $(SPEF_SS) $(SPEF_FF))
+	@if [ -z "$(SPEF_SS)" ] || [ -z "$(SPEF_FF)" ]; then echo "FAIL macro-pins: SPEF_SS and SPEF_FF must name extracted parasitics"; exit 1; fi
+	@mkdir -p $(CHECKS)/macro_pins/$(MACRO_MODE)
+	@failed=0; \
+	for corner in SS FF; do \
+	    spef=$$([ $$corner = SS ] && echo "$(SPEF_SS)" || echo "$(SPEF_FF)"); \
+	    log=$(CHECKS)/macro_pins/$(MACRO_MODE)/$$corner.log; \
+	    rm -f $(CHECKS)/macro_pins/$(MACRO_MODE)/$$corner.txt $(CHECKS)/macro_pins/$(MACRO_MODE)/$${corner}_pins.txt; \
+	    status=0; \
+	    MACRO_TABLE=$(CHECKS)/macro_pins/$(MACRO_MODE)/$$corner.txt \
+	    $(call timing_session,scripts/macro_pins.tcl,$$corner,$$log,$$spef,$(TIMING_DEF),1) || status=$$?; \
+	    grep '^REPORT macro-pins\|^FAIL macro-pins' $$log || true; \
+	    if [ $$status -ne 0 ] || ! grep -q '^REPORT macro-pins' $$log; then \
+	        failed=1; \
+	        grep -q '^FAIL macro-pins' $$log || { tail -n 5 $$log; echo "FAIL macro-pins $$corner: the timing session ended without a result (exit $$status)"; }; \
+	    fi; \
+	done; \
+	{ printf '%-5s %-3s %-32s %-18s %5s %5s %9s %-14s %9s %-14s\n' mode corner instance macro inputs tied setup_ps setup_pin hold_ps hold_pin; \
+	  cat $(CHECKS)/macro_pins/$(MACRO_MODE)/SS.txt $(CHECKS)/macro_pins/$(MACRO_MODE)/FF.txt 2>/dev/null || true; } \
+	  | tee $(CHECKS)/macro_pins/$(MACRO_MODE)/table.txt; \
+	exit $$failed
 
 # insertion delay and skew of the built tree at SS and FF
 clock-targets:
