@@ -120,7 +120,7 @@ ci-flow: global-place
 
 # every command the flow and the checks call
 tools-present:
-	@for tool in signoff $(TOOL_COMMANDS) openroad verilator klayout; do \
+	@for tool in signoff $(TOOL_COMMANDS) openroad sta verilator klayout python3; do \
 	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
