@@ -11,3 +11,8 @@ scan balance,01bd379,detailed placement,11.5,0.0,-9.1,,,7236,54.02,31615,scan_ba
 route (1.3:1 outline),334a0c8,detailed route,29.8,0.0,4.3,0,0,13698.6,,38233,signoff_routed.rst
 full sign-off (1.3:1 outline),334a0c8,sign-off,37.0,0.0,5.9,0,0,13698.6,59.71,38233,signoff_routed.rst
 full sign-off PASS (1.3:1 outline),3ba3109,sign-off,37.0,0.0,5.9,0,0,13698.6,59.71,38233,signoff_routed.rst
+throughput under backpressure,de78df1,bench,,,,,,,,,throughput.rst
+stall and broadcast slack,c74c181,detailed route,30.1,0.0,8.4,,,,,38233,stall_broadcast_slack.rst
+views read back,1a83e3c,views,,,,,,,,38233,views_check.rst
+full sign-off release 1.0,c5c183f,sign-off,37.0,0.0,5.9,0,0,13698.6,59.71,38233,signoff_release.rst
+release bars 1.0,c5c183f,sign-off,37.0,0.0,5.9,0,0,13698.6,59.71,38233,signoff_release.rst

@@ -2,10 +2,11 @@ Worst paths of the routed layout
 ================================
 
 The routed layout closes at 889 ps in ``func`` with 37.0 ps of setup slack at SS and
-5.9 ps of hold slack at FF. The paths below come from the last whole sign-off of this
+5.9 ps of hold slack at FF. The paths below come from the whole sign-off of this
 layout, ``make signoff THREADS=8`` at commit 3ba3109, whose reports are in
 ``build/signoff/timing/{func,shift}/{SS,FF}/{setup,hold}.rpt``. Each report lists the
-five worst paths of each path group (``clk`` and ``axi_clk``). The two groups were merged
+five worst paths of each path group (``clk`` and ``axi_clk``). The release sign-off at
+commit c5c183f wrote the same reports byte for byte. The two groups were merged
 and sorted by slack. Slacks are printed to 0.1 ps, and where two paths show the same
 figure they are given in report order.
 
