@@ -1,7 +1,7 @@
 Cattail-IFD integration notes
 =============================
 
-.. |signoff| replace:: ``make signoff`` at commit 3ba3109
+.. |signoff| replace:: ``make signoff`` at commit c5c183f (release 1.0)
 
 ``cattail_ifd`` chooses the AV1 dual interpolation filter for each 8x8 luma unit of an
 encoder core, and one macro sits in each of the chip's eight cores. It is one flat
