@@ -160,7 +160,10 @@ that row. Pixels are unsigned 10-bit values.
    * - 39:32
      - ``tag``
      - returned with the decision
-   * - 63:40
+   * - 40
+     - ``same_filter``
+     - 1 restricts the decision to pairs 0, 4 and 8 (release 1.1, ignored by release 1.0)
+   * - 63:41
      -
      - ignored
 

@@ -130,6 +130,14 @@ which fits 21 bits. The decision is the pair with the lowest ``J``. Where severa
 have the lowest ``J``, the lowest pair index wins. The decision word carries the pair's
 index, ``J``, SATD and rate, and the descriptor's tag.
 
+The descriptor's ``same_filter`` bit restricts the choice. With it set, the candidates
+are the three pairs whose horizontal and vertical types are equal: 0 (regular), 4
+(smooth) and 8 (sharp). These are the only pairs that an AV1 sequence with
+``enable_dual_filter`` equal to 0 can code. The decision is then the candidate with the
+lowest ``J``, the lowest index winning a tie, and the word carries that pair's index,
+``J``, SATD and rate. With the bit clear, every pair is a candidate. Release 1.1 brings
+the bit. Release 1.0 ignores it and decides over all nine pairs.
+
 Reference model
 ~~~~~~~~~~~~~~~
 
@@ -415,3 +423,90 @@ adds these 2 mW to each register file's own power from Liberty (about 6.2 mW), s
 drop is taken with about 8.2 mW in every macro, a larger load than the limit assumes.
 Cells use LVT and RVT, and SLVT only where a path needs it, at most 35% of cells.
 Flip-flops and clock buffers are LVT.
+
+Release 1.1 engineering change
+------------------------------
+
+Release 1.1 adds the ``same_filter`` bit (section Cost and decision) as a functional
+ECO on the routed database of release 1.0. The RTL, model, testbench, constraints and
+scripts of release 1.0 stay as they are, so the build still makes and signs off the 1.0
+layout. The change is a set of patches in ``eco/``, which the build applies to a copy of
+the sources, and a layout stage that edits the routed 1.0 database.
+
+Logic change
+~~~~~~~~~~~~
+
+The bit travels beside the tag, one flip-flop wherever the tag or the descriptor has a
+register: the port register, the four queue entries, the scheduler's preparation
+register and its two buffer descriptors, the unit field register, the vertical pass
+output, the residual, the Hadamard output, the rate stage's block and sum registers, and
+the cost stage's hold, q1 and q2 registers. That is 17 flip-flops. Each joins the clock
+gate of the tag bits beside it, so the stall and the reset reach it through enables that
+already exist, and no clock gate is added.
+
+In the cost stage a pair other than 0, 4 and 8 is never taken while the unit's bit is
+set. Pair 0 still starts the running minimum. Pairs complete in the order 0, 3, 6, 1, 4,
+7, 2, 5, 8, so the three candidates arrive in index order and the existing tie rule
+gives the lower index. Of the existing logic, only the enable of the clock gate of the
+best-pair registers changes. Latency, throughput and the decision word are unchanged.
+
+ECO flow
+~~~~~~~~
+
+#. The patches are applied to a copy of ``rtl/``, ``models/``, ``tb/`` and
+   ``design.json``, and the copy is synthesized by the same script with the same
+   settings as release 1.0.
+#. The two synthesized netlists are compared endpoint by endpoint: the data input of
+   each flip-flop, the enable of each clock gate, each macro input and each output
+   port. Each endpoint gets a signature of its fan-in cone down to flip-flops, ports,
+   macro outputs and constants, built from cell types and pins and not from gate or net
+   names. An endpoint whose signature differs, or that exists only in the patched
+   netlist, is changed.
+#. In the routed 1.0 database each changed endpoint is disconnected from its driver, and
+   every gate that then drives nothing is removed, repeatedly, until none is left. The
+   cone of each changed endpoint is copied from the patched netlist under new names. Its
+   leaves join the database's nets of the same flip-flops, ports and macro pins.
+#. A new flip-flop is a scan flip-flop (``SDFHx1``, LVT). It takes its clock from the
+   leaf of the gated clock net that clocks the tag flip-flop beside it, and is stitched
+   into the scan chain of its nearest chained flip-flop, directly after it.
+#. Every cell of release 1.0 is locked. New cells start at the mean position of the
+   pins they connect to and are legalized into free sites, so no cell of release 1.0
+   moves. The 1.0 layout has no spare cells, so this is a placement ECO and not a
+   metal-only change.
+#. The wires of every net whose pins changed are removed, and the nets are routed by
+   incremental global routing and detailed routing.
+#. Setup and hold are repaired on the routed wires with the flow's margins (10 ps setup
+   and 5 ps hold, at SS and FF in both modes). Repair may buffer any net and size new
+   cells, and does not size or move a cell of release 1.0. The nets it touches are
+   routed again. Release 1.0 repairs hold only after global routing, so the ECO stage is
+   also where the hold after detailed routing is repaired.
+#. Fill, supply connection, database, DEF, GDS and the hand-off views follow as in the
+   1.0 flow.
+
+Sign-off of the change
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration with the limits of release 1.0 unchanged. It
+names the patched design, testbench and synthesized netlist, and compares the final
+layout with the routed 1.0 database: pins, pin order, outline, placement and clock tree
+must be unchanged, except for the removed gates, which leave the placement, and the new
+flip-flops, which join the clock tree as sinks. Both lists are named in the
+configuration with their reason. Equivalence is proved between the ECO netlist and the
+patched synthesized netlist, and the ECO netlist is compared with the patched RTL.
+
+The size of the change bounds the layout change. With ``N`` the cells in the changed
+cones of the patched synthesized netlist and ``M`` those of the 1.0 synthesized netlist,
+release 1.0 grew from 30,203 synthesized cells to 38,233 placed cells (27%), by scan,
+port and repair buffers, clock buffers and sizing. The ECO therefore may add at most
+1.5 ``N`` cells, which leaves room for repair buffers on paths that the change makes
+longer, and may remove at most 1.5 ``M`` cells, the cone's share of the buffers and
+sized cells that release 1.0 added. It moves no cell. The measured ``N`` and ``M`` and
+the bounds that follow are given with the configuration.
+
+The patched testbench is written from this specification. Every run of release 1.0
+stays, with ``same_filter`` drawn for every unit of the workload and backpressure runs.
+Directed units have a mixed pair that beats every same-filter pair by one, so that the
+bit changes the answer, ties among pairs 0, 4 and 8, the bit changing from unit to unit
+in back-to-back units under stalls, and the bit set around a core reset. Two planted
+faults must each fail the testbench: the bit ignored at the decision, and the bit taken
+from the previous unit.
