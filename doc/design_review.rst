@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements alone, by working concrete cases through
 it. Each finding below was shown with a failing case, and the specification carries its
-fix. The last column names the test or run that covers it.
+fix. The last column names the test or run that covers it. The same_filter change of
+release 1.1 and its ECO plan were reviewed in the same way, against the requirements,
+the specification and the plan alone, and gave R14 to R18.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +133,59 @@ fix. The last column names the test or run that covers it.
        2.4 ns of hold and setup at the junction in ``shift``.
      - Floorplan check (chain lengths, one domain crossing in chain 15 through the
        latch) and the scan shift simulation.
+   * - R14
+     - New flip-flops were to enter the chain after their nearest chained flip-flop,
+       before placement had fixed what is nearest. A rate or cost bit whose nearest
+       neighbor is a table flip-flop at the head of chain 15 would put a ``clk``
+       flip-flop between two ``axi_clk`` ones, two domain crossings without a lockup
+       latch.
+     - medium
+     - A new flip-flop enters the chain directly ahead of the 1.0 register on its own
+       gated clock whose name is nearest its own, and shares its clock leaf and scan
+       enable. No new flip-flop can reach the ``axi_clk`` part of chain 15.
+     - Scan shift simulation on the ECO netlist, with chains read from it, and the
+       floorplan and scan check on the ECO layout.
+   * - R15
+     - The ECO's sign-off named the configuration, the frozen comparison, equivalence
+       and the testbench, but not the project's own checks. Every chain that gains a
+       flip-flop changes its length and inversion, which a description taken from 1.0
+       would get wrong.
+     - medium
+     - ``make signoff`` runs the own checks on the ECO layout too: scan shift through
+       every chain, the four-state reset simulation on the patched RTL and netlists,
+       clock targets, SLVT share, the floorplan and scan check, stall and broadcast
+       slack and the register-file pins.
+     - ``make signoff`` from a clean checkout.
+   * - R16
+     - The layout bounds and the exception lists were to be measured by the ECO run
+       itself. An unrelated endpoint whose cone synthesis had rebuilt differently would
+       be replaced, and the bounds and lists would grow with it. The factor of 1.5 did
+       not follow from the figures given.
+     - medium
+     - The changed endpoints are stated in the plan (the 17 new flip-flops and the
+       best-pair clock-gate enable) and the comparison stops on any other. Endpoints are
+       compared by function over random and matched patterns, not by structure. Removed
+       gates can only come from the 1.0 cones of changed endpoints. The bounds are
+       derived from the synthesized size of the change and fixed in the configuration
+       before the run.
+     - The ECO stage's comparison against the expected list, and the goals and
+       ``[frozen]`` exceptions of the ECO's sign-off configuration.
+   * - R17
+     - With the bit set and J2 equal to J4 below J0 and J8, a cost stage that restricts
+       only the lower-cost term takes pair 2 on the tie, a mixed pair. None of the
+       planned tests reached that case.
+     - medium
+     - The tie term is restricted by the bit as the lower-cost term is. A directed unit
+       has pairs 2 and 4 equal and lowest, with answer 4 when the bit is set and 2 when
+       it is clear, and a third planted fault leaves the tie term unrestricted.
+     - Testbench directed unit, and the sign-off fault that takes a mixed pair on a tie.
+   * - R18
+     - The ``ID`` register reads 0xCA71_0001 in both releases, so software cannot tell
+       whether bit 40 is honoured. A 1.0 sender was free to drive the ignored bit 40 with
+       any value, which changes decisions under 1.1.
+     - low
+     - The ``ID`` register is kept, because release 1.1 changes nothing in the function
+       but the bit. The integration notes require senders to drive bit 40 to 0 unless
+       they use it, and give the release of each set of views.
+     - Integration notes; no test.
+

@@ -436,19 +436,28 @@ the sources, and a layout stage that edits the routed 1.0 database.
 Logic change
 ~~~~~~~~~~~~
 
-The bit travels beside the tag, one flip-flop wherever the tag or the descriptor has a
-register: the port register, the four queue entries, the scheduler's preparation
-register and its two buffer descriptors, the unit field register, the vertical pass
-output, the residual, the Hadamard output, the rate stage's block and sum registers, and
-the cost stage's hold, q1 and q2 registers. That is 17 flip-flops. Each joins the clock
-gate of the tag bits beside it, so the stall and the reset reach it through enables that
-already exist, and no clock gate is added.
+The bit travels with the unit to the cost stage, in one new flip-flop beside each
+register that holds the descriptor or the unit's tag on the way: the port register, the
+four queue entries, the scheduler's preparation register and its two buffer
+descriptors, the unit field register, the vertical pass output, the residual, the
+Hadamard output, the rate stage's block and sum registers, and the cost stage's hold,
+q1 and q2 registers. That is 17 flip-flops. The best-pair registers, the skid and the
+decision hold the tag but need no bit. Each new flip-flop joins the clock gate of the
+tag bits beside it, so the stall and the reset reach it through enables that already
+exist, and no clock gate is added.
 
-In the cost stage a pair other than 0, 4 and 8 is never taken while the unit's bit is
-set. Pair 0 still starts the running minimum. Pairs complete in the order 0, 3, 6, 1, 4,
-7, 2, 5, 8, so the three candidates arrive in index order and the existing tie rule
-gives the lower index. Of the existing logic, only the enable of the clock gate of the
-best-pair registers changes. Latency, throughput and the decision word are unchanged.
+The cost stage takes the pairs of a group one at a time, one a cycle through q1 and q2,
+into the running minimum. While the unit's bit is set, a pair other than 0, 4 and 8 is
+never taken, neither by a lower cost nor by a tie. Pair 0 still starts the minimum.
+Pairs complete in the order 0, 3, 6, 1, 4, 7, 2, 5, 8, so the three candidates arrive in
+index order and the existing tie rule gives the lower index. A mixed pair that ties the
+best candidate (pair 2 arriving with the cost of pair 4, say) must not be taken. Of the
+existing logic only the enable of the clock gate of the best-pair registers changes.
+Latency, throughput, the decision word and the ``ID`` register are unchanged.
+
+The changed endpoints are therefore known before the ECO is built: the data inputs of
+the 17 new flip-flops and the enable of ``u_cost.u_best_gate``. The ECO stops if the
+comparison of the netlists finds any other.
 
 ECO flow
 ~~~~~~~~
@@ -459,27 +468,42 @@ ECO flow
 #. The two synthesized netlists are compared endpoint by endpoint: the data input of
    each flip-flop, the enable of each clock gate, each macro input and each output
    port. Each endpoint gets a signature of its fan-in cone down to flip-flops, ports,
-   macro outputs and constants, built from cell types and pins and not from gate or net
+   macro outputs and tie cells, built from cell types and pins and not from gate or net
    names. An endpoint whose signature differs, or that exists only in the patched
-   netlist, is changed.
-#. In the routed 1.0 database each changed endpoint is disconnected from its driver, and
-   every gate that then drives nothing is removed, repeatedly, until none is left. The
-   cone of each changed endpoint is copied from the patched netlist under new names. Its
-   leaves join the database's nets of the same flip-flops, ports and macro pins.
-#. A new flip-flop is a scan flip-flop (``SDFHx1``, LVT). It takes its clock from the
-   leaf of the gated clock net that clocks the tag flip-flop beside it, and is stitched
-   into the scan chain of its nearest chained flip-flop, directly after it.
-#. Every cell of release 1.0 is locked. New cells start at the mean position of the
-   pins they connect to and are legalized into free sites, so no cell of release 1.0
-   moves. The 1.0 layout has no spare cells, so this is a placement ECO and not a
-   metal-only change.
+   netlist, is changed, and the list must equal the expected one above.
+#. The stage starts from the routed and filled 1.0 database and removes the fill first.
+   Each changed endpoint is disconnected from its driver. The cone of each changed
+   endpoint is copied from the patched netlist, gates under new names and flip-flops
+   under the names the patched netlist gives them, so that registers match in the
+   equivalence checks. A net of the cone whose signature equals that of a net of the
+   1.0 synthesized netlist is not copied but taken from the routed gate of the same
+   name that still drives it. The other leaves join the database's nets of the same
+   flip-flops, ports and macro pins. Synthesized and routed flip-flops have only a QN
+   output (``DFFHQN`` and its scan twin ``SDFH``), so a leaf keeps its polarity. An
+   input port that release 1.0 left unread (``desc_data[40]``) gets a port buffer.
+#. Every gate that then drives nothing is removed, back through the old cones of the
+   disconnected endpoints, until none is left. The removal stops at flip-flops, clock
+   gates, macros and taps, so removed gates lie in the 1.0 cones of the changed
+   endpoints.
+#. A new flip-flop is a scan flip-flop (``SDFHx1``, LVT). Among the registers of release
+   1.0 on the same gated clock net in the patched netlist, it takes the one whose name
+   is nearest its own (the tag bit beside it), and shares that register's clock leaf
+   and scan enable. It enters that register's chain directly ahead of it. Its chain
+   therefore keeps one clock, and the ``axi_clk`` part of chain 15 takes no new
+   flip-flop.
+#. Every cell of release 1.0 is locked. A new cell starts at the mean position of the
+   cells and pins on its signal nets that have a place, in repeated passes, so that
+   cells whose neighbors are all new follow the first ones placed. Cells are then
+   legalized into free sites, and no cell of release 1.0 moves. The 1.0 layout has no
+   spare cells, so this is a placement ECO and not a metal-only change.
 #. The wires of every net whose pins changed are removed, and the nets are routed by
    incremental global routing and detailed routing.
-#. Setup and hold are repaired on the routed wires with the flow's margins (10 ps setup
-   and 5 ps hold, at SS and FF in both modes). Repair may buffer any net and size new
-   cells, and does not size or move a cell of release 1.0. The nets it touches are
-   routed again. Release 1.0 repairs hold only after global routing, so the ECO stage is
-   also where the hold after detailed routing is repaired.
+#. Setup and hold are repaired on the routed wires at SS and FF in both modes, with the
+   flow's margins of 10 ps setup and 5 ps hold on top of the constraints' uncertainty.
+   Repair may buffer any net and size new cells, and does not size or move a cell of
+   release 1.0. Release 1.0 repairs hold only after global routing and its last flow
+   figure at FF (4.3 ps) is under the margin, so this repair may also buffer paths that
+   the change does not touch. The nets it touches are routed again.
 #. Fill, supply connection, database, DEF, GDS and the hand-off views follow as in the
    1.0 flow.
 
@@ -492,21 +516,50 @@ layout with the routed 1.0 database: pins, pin order, outline, placement and clo
 must be unchanged, except for the removed gates, which leave the placement, and the new
 flip-flops, which join the clock tree as sinks. Both lists are named in the
 configuration with their reason. Equivalence is proved between the ECO netlist and the
-patched synthesized netlist, and the ECO netlist is compared with the patched RTL.
+patched synthesized netlist, and the ECO netlist is compared with the patched RTL. The
+project's own checks run on the ECO layout as on release 1.0: the scan shift simulation
+through every chain, with chains and their inversion read from the ECO netlist, the
+four-state reset simulation on the patched RTL and both patched netlists, clock
+insertion and skew, the SLVT share, the floorplan and scan check, the stall and
+broadcast slack and the register-file pin report.
 
-The size of the change bounds the layout change. With ``N`` the cells in the changed
-cones of the patched synthesized netlist and ``M`` those of the 1.0 synthesized netlist,
-release 1.0 grew from 30,203 synthesized cells to 38,233 placed cells (27%), by scan,
-port and repair buffers, clock buffers and sizing. The ECO therefore may add at most
-1.5 ``N`` cells, which leaves room for repair buffers on paths that the change makes
-longer, and may remove at most 1.5 ``M`` cells, the cone's share of the buffers and
-sized cells that release 1.0 added. It moves no cell. The measured ``N`` and ``M`` and
-the bounds that follow are given with the configuration.
+The layout change is bounded by figures fixed in the configuration before the ECO is
+run, derived from the synthesized size of the change. The comparison of the two
+synthesized netlists finds 97 gates in the 1.0 cone of the one existing endpoint that
+changes, and 146 in the patched cones of all 18. Of these, 43 have no equal in the
+routed 1.0 netlist and are copied, with the 17 flip-flops and one port buffer: 61 cells.
+Release 1.0 grew by a factor of 1.27 from synthesis to the routed netlist (30,203 to
+38,233 cells), by buffering and sizing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - cells added
+     - 775
+     - 1.27 x 61 = 78 for the change, and 697 for the hold repair after detailed
+       routing, one eighth of the 5,579 hold buffers that release 1.0's own repair
+       inserted after global routing
+   * - cells removed
+     - 123
+     - 1.27 x 97, the routed size of the old cone
+   * - cells moved
+     - 0
+     - every cell of release 1.0 is locked
+
+The allowance for hold buffers is a judgement and not a measured figure. The router's
+repair raises every endpoint that it reads under its margin, and it reads more of them
+than the extracted timing of release 1.0 shows (2 endpoints under 5 ps at FF, 44 under
+7.5 ps).
 
 The patched testbench is written from this specification. Every run of release 1.0
 stays, with ``same_filter`` drawn for every unit of the workload and backpressure runs.
 Directed units have a mixed pair that beats every same-filter pair by one, so that the
-bit changes the answer, ties among pairs 0, 4 and 8, the bit changing from unit to unit
-in back-to-back units under stalls, and the bit set around a core reset. Two planted
-faults must each fail the testbench: the bit ignored at the decision, and the bit taken
-from the previous unit.
+bit changes the answer, ties among pairs 0, 4 and 8, a mixed pair tying the best
+candidate (pairs 2 and 4 equal and lowest, the answer 4 with the bit set and 2 with it
+clear), the bit changing from unit to unit in back-to-back units under stalls, and the
+bit set around a core reset. Three planted faults must each fail the testbench: the bit
+ignored at the decision, the bit taken from the previous unit, and a tie that takes a
+mixed pair while the bit is set.
