@@ -106,7 +106,9 @@ class Layout:
         for words in statements(text, "NETS"):
             name = words[1]
             members = []
-            for index in range(len(words) - 3):
+            # connections stand before the first '+'; points of routed wires come after
+            connected = words.index("+") if "+" in words else len(words)
+            for index in range(connected - 3):
                 if words[index] == "(" and words[index + 3] == ")":
                     members.append((words[index + 1], words[index + 2]))
                     self.net_of[(words[index + 1], words[index + 2])] = name

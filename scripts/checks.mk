@@ -7,7 +7,7 @@ BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 include tools/checks_tools.mk
 
-CHECKS := $(BUILD)/checks
+CHECKS ?= $(BUILD)/checks
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_MODELS := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)) $(CELL_MODEL_DIR)/empty.v
 MACRO_MODELS := models/fakeregfile_128x64.sv models/fakeregfile_32x46.sv
@@ -72,11 +72,12 @@ scan-shift: cell-models
 
 # control outputs known after reset from an all-X start, on the RTL and both netlists
 RESET_X_RUNS := rtl synthesized stitched
+RTL_LIST ?= rtl/files.f
 
 reset-x: cell-models
-	@$(call require,$@,$(SYNTH_NETLIST) $(STITCHED_NETLIST) rtl/files.f)
+	@$(call require,$@,$(SYNTH_NETLIST) $(STITCHED_NETLIST) $(RTL_LIST))
 	@mkdir -p $(CHECKS)/reset_x
-	@{ grep -v '^\s*\(//\|#\|$$\)' rtl/files.f; echo scripts/reset_x_tb.sv +label=RTL; } > $(CHECKS)/reset_x/rtl.f
+	@{ grep -v '^\s*\(//\|#\|$$\)' $(RTL_LIST); echo scripts/reset_x_tb.sv +label=RTL; } > $(CHECKS)/reset_x/rtl.f
 	@printf '%s\n' $(CELL_MODELS) $(SYNTH_NETLIST) scripts/reset_x_tb.sv +label=$(SYNTH_NETLIST) > $(CHECKS)/reset_x/synthesized.f
 	@printf '%s\n' $(CELL_MODELS) $(STITCHED_NETLIST) scripts/reset_x_tb.sv +label=$(STITCHED_NETLIST) > $(CHECKS)/reset_x/stitched.f
 	@failed=0; \
