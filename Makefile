@@ -130,7 +130,7 @@ include scripts/checks.mk
 # what CI runs on every landing: the lock, the design and the testbench with its coverage
 # and mutants, then the flow through global placement with its checks
 CI_SIGNOFF_OUT ?= $(BUILD)/signoff_ci
-CI_STEPS := ci-signoff ci-flow
+CI_STEPS := ci-signoff ci-flow ci-eco
 
 .PHONY: ci ci-signoff
 
@@ -191,63 +191,12 @@ $(BUILD)/gds/cattail_ifd.gds: $(BUILD)/final/final.def flow/gds.py
 	    -rd lef_files="$(LEF_FILES)" -rd cell_gds="$(KIT_GDS)" -rd allow_empty='fakeregfile_.*' \
 	    -r flow/gds.py 2>&1 | tee $(BUILD)/gds/gds.log
 
-# hand-off views: abstract, netlist, parasitics and Liberty a corner each, and the
-# constraints of both modes
-VIEWS := $(BUILD)/views
-VIEW_INPUTS := $(BUILD)/final/final.def flow/views.tcl $(LAYOUT_COMMON)
-VIEW_FILES := $(VIEWS)/cattail_ifd.lef $(VIEWS)/cattail_ifd.v \
-	$(foreach corner,ss ff,$(VIEWS)/cattail_ifd_$(corner).spef $(VIEWS)/cattail_ifd_$(corner).lib) \
-	$(VIEWS)/cattail_ifd_func.sdc $(VIEWS)/cattail_ifd_shift.sdc
-
-views: gds $(VIEW_FILES)
-
-# The slow session also writes the abstract and the netlist, which follow no corner.
-$(VIEWS)/cattail_ifd_ss.lib $(VIEWS)/cattail_ifd_ss.spef $(VIEWS)/cattail_ifd.lef $(VIEWS)/cattail_ifd.v &: $(VIEW_INPUTS)
-	@mkdir -p $(VIEWS)
-	VIEW_CORNER=SS $(call layout,flow/views.tcl,$(VIEWS)/views_ss.log)
-
-$(VIEWS)/cattail_ifd_ff.lib $(VIEWS)/cattail_ifd_ff.spef &: $(VIEW_INPUTS)
-	@mkdir -p $(VIEWS)
-	VIEW_CORNER=FF $(call layout,flow/views.tcl,$(VIEWS)/views_ff.log)
-
-$(VIEWS)/cattail_ifd_func.sdc $(VIEWS)/cattail_ifd_shift.sdc &: $(BUILD)/final/final.def flow/views_sdc.tcl $(LAYOUT_COMMON)
-	@mkdir -p $(VIEWS)
-	$(call layout,flow/views_sdc.tcl,$(VIEWS)/views_sdc.log)
-
-# the views read back as the core integrator would: pins against the floorplan, the
-# Liberty models at the top against the block's own port slacks, and the cell count
-.PHONY: check-views
-VIEW_CHECKS ?= $(BUILD)/checks/views
-VIEW_LEF ?= $(VIEWS)/cattail_ifd.lef
-VIEW_CHECK_THREADS ?= 4
-
-check-views: $(VIEW_FILES)
-	@mkdir -p $(VIEW_CHECKS)
-	@rm -f $(foreach corner,SS FF,$(VIEW_CHECKS)/block_$(corner).txt $(VIEW_CHECKS)/model_$(corner).txt \
-	    $(VIEW_CHECKS)/reference_$(corner).txt) $(VIEW_CHECKS)/report.txt $(VIEW_CHECKS)/ports.txt
-	python3 scripts/check_views.py top $(VIEWS)/cattail_ifd.v $(VIEW_CHECKS)/chip_top.v
-	@status=0; \
-	export VIEW_CHECK_DIR=$(VIEW_CHECKS) VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/cattail_ifd_func.sdc; \
-	for corner in SS FF; do \
-	    echo "timing sessions at $$corner"; \
-	    VIEW_CHECK_ROLE=block TIMING_CORNER=$$corner TIMING_DEF=$(BUILD)/final/final.def \
-	    TIMING_SDC=constraints/func.sdc TIMING_SPEF=$(VIEWS)/cattail_ifd_$${corner,,}.spef CLOCK_TREE=1 \
-	    openroad -no_splash -threads $(VIEW_CHECK_THREADS) -exit scripts/check_views.tcl \
-	        > $(VIEW_CHECKS)/block_$$corner.log 2>&1 || { status=1; tail -n 5 $(VIEW_CHECKS)/block_$$corner.log; }; \
-	    VIEW_CHECK_ROLE=model TIMING_CORNER=$$corner \
-	    sta -no_splash -threads $(VIEW_CHECK_THREADS) -exit scripts/check_views.tcl \
-	        > $(VIEW_CHECKS)/model_$$corner.log 2>&1 || { status=1; tail -n 5 $(VIEW_CHECKS)/model_$$corner.log; }; \
-	done; \
-	python3 scripts/check_views.py report --lef $(VIEW_LEF) --def $(BUILD)/final/final.def \
-	    --netlist $(VIEWS)/cattail_ifd.v --synth-netlist $(BUILD)/synth/cattail_ifd.v \
-	    --signoff $(SIGNOFF_OUT)/report.json --dir $(VIEW_CHECKS) \
-	    --liberty $(VIEWS)/cattail_ifd_ss.lib $(VIEWS)/cattail_ifd_ff.lib || status=1; \
-	exit $$status
+include flow/views.mk
 
 # the whole sign-off from a clean checkout: the routed layout, its GDS and views, the
 # sign-off command, the floorplan check on the placed layout, the own checks on the
 # routed layout with the flow's parasitics, the views read back, and the register-file
-# pin report of both modes
+# pin report of both modes; then the same for the ECO layout of release 1.1
 .PHONY: signoff
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_ARGS ?=
@@ -255,7 +204,7 @@ ROUTED_CHECKS := STITCHED_NETLIST=$(BUILD)/final/final.v TIMING_DEF=$(BUILD)/fin
 	TREE_DEF=$(BUILD)/final/final.def SPEF_SS=$(BUILD)/views/cattail_ifd_ss.spef \
 	SPEF_FF=$(BUILD)/views/cattail_ifd_ff.spef
 
-signoff: gds views
+signoff: gds views eco-gds eco-views
 	status=0; \
 	signoff run signoff/cattail_ifd.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
@@ -264,4 +213,6 @@ signoff: gds views
 	for mode in func shift; do \
 	    $(MAKE) --no-print-directory macro-pins $(ROUTED_CHECKS) FUNC_SDC=constraints/$$mode.sdc || status=1; \
 	done; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
+include eco/eco.mk

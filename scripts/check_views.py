@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import itertools
 import json
 import re
 import sys
@@ -24,6 +25,8 @@ SIDE_RULES = [
 # A model that reads a port's slack better than the block by more than the flow's hold
 # margin would hide a miss at the top, so that fails. A worse reading is only listed.
 TOLERANCE_PS = 5.0
+
+SESSIONS = [(mode, corner) for mode in ("func", "shift") for corner in ("SS", "FF")]
 
 PORT_GROUPS = [
     ("stream inputs", r"(desc|ref|src)_(valid|data)"),
@@ -338,13 +341,14 @@ def check_ports(args, failures, report):
     table = []
     summary = []
     notes = []
-    for corner in ("SS", "FF"):
-        block = read_slacks(Path(args.dir) / f"block_{corner}.txt", failures)
-        model = read_slacks(Path(args.dir) / f"model_{corner}.txt", failures)
+    for mode, corner in SESSIONS:
+        session = f"{mode} {corner}"
+        block = read_slacks(Path(args.dir) / f"block_{mode}_{corner}.txt", failures)
+        model = read_slacks(Path(args.dir) / f"model_{mode}_{corner}.txt", failures)
         if not block or not model:
             continue
         if set(block) != set(model):
-            failures.add(f"timing {corner}: ports differ between block and model "
+            failures.add(f"timing {session}: ports differ between block and model "
                          f"({len(set(block) ^ set(model))} apart)")
         groups = defaultdict(list)
         for name in sorted(set(block) & set(model)):
@@ -357,20 +361,20 @@ def check_ports(args, failures, report):
             for check in ("setup", "hold"):
                 ours, theirs = block[name][check], model[name][check]
                 if (ours is None) != (theirs is None):
-                    failures.add(f"timing {corner}: {name} {check} is timed in "
+                    failures.add(f"timing {session}: {name} {check} is timed in "
                                  f"{'the block' if theirs is None else 'the model'} only")
                     continue
                 if theirs is None:
                     continue
                 if theirs < 0:
-                    failures.add(f"timing {corner}: {name} {check} slack {theirs:.1f} ps in the model")
+                    failures.add(f"timing {session}: {name} {check} slack {theirs:.1f} ps in the model")
                 if theirs - ours > TOLERANCE_PS:
-                    failures.add(f"timing {corner}: {name} {check} slack {theirs:.1f} ps in the model, "
+                    failures.add(f"timing {session}: {name} {check} slack {theirs:.1f} ps in the model, "
                                  f"{ours:.1f} ps in the block")
                 elif ours - theirs > TOLERANCE_PS:
-                    notes.append(f"note: {corner} {name} {check} slack {theirs:.1f} ps in the model, "
+                    notes.append(f"note: {session} {name} {check} slack {theirs:.1f} ps in the model, "
                                  f"{ours:.1f} ps in the block")
-            table.append(f"{corner}\t{name}\t{show(block[name]['setup'])}\t{show(model[name]['setup'])}\t"
+            table.append(f"{mode}\t{corner}\t{name}\t{show(block[name]['setup'])}\t{show(model[name]['setup'])}\t"
                          f"{show(block[name]['hold'])}\t{show(model[name]['hold'])}\t{block[name]['far']}")
         for label, _ in PORT_GROUPS:
             names = groups.get(label)
@@ -378,7 +382,7 @@ def check_ports(args, failures, report):
                 continue
             timed = [name for name in names if block[name]["setup"] is not None or block[name]["hold"] is not None]
             estimate = any("fakeregfile" in block[name]["far"] for name in names)
-            line = [corner, label + (" *" if estimate else ""), f"{len(timed)}/{len(names)}"]
+            line = [mode, corner, label + (" *" if estimate else ""), f"{len(timed)}/{len(names)}"]
             for check in ("setup", "hold"):
                 differences = [model[name][check] - block[name][check] for name in names
                                if model[name][check] is not None and block[name][check] is not None]
@@ -387,26 +391,90 @@ def check_ports(args, failures, report):
                          f"{min(differences):+.1f} to {max(differences):+.1f}" if differences else "-"]
             summary.append(line)
     Path(args.dir, "ports.txt").write_text(
-        "corner\tport\tblock_setup\tmodel_setup\tblock_hold\tmodel_hold\tworst_path_cell\n" + "\n".join(table) + "\n")
+        "mode\tcorner\tport\tblock_setup\tmodel_setup\tblock_hold\tmodel_hold\tworst_path_cell\n" + "\n".join(table) + "\n")
 
     report.append("")
-    report.append("worst port slack in ps: block (routed layout, extracted) and model (Liberty in a one-instance top);")
+    report.append("worst port slack in ps: block (routed layout on the hand-off wires) and model "
+                  "(Liberty in a one-instance top);")
     report.append("diff is model minus block over the ports of a group; * a worst path ends at a register file (estimate)")
-    header = ["corner", "group", "timed", "setup blk", "setup mdl", "setup diff", "hold blk", "hold mdl", "hold diff"]
-    widths = [6, 18, 7, 9, 9, 14, 8, 8, 14]
+    header = ["mode", "corner", "group", "timed", "setup blk", "setup mdl", "setup diff", "hold blk", "hold mdl", "hold diff"]
+    widths = [5, 6, 18, 7, 9, 9, 14, 8, 8, 14]
     report.append(" ".join(f"{word:<{width}}" for word, width in zip(header, widths)))
     for line in summary:
         report.append(" ".join(f"{word:<{width}}" for word, width in zip(line, widths)))
     report += notes
-    for corner in ("SS", "FF"):
-        path = Path(args.dir) / f"reference_{corner}.txt"
+    for mode, corner in SESSIONS:
+        path = Path(args.dir) / f"reference_{mode}_{corner}.txt"
         if not path.is_file():
             failures.add(f"timing: missing {path}")
             continue
         for line in path.read_text().splitlines():
             clock, early, late, mean, pin = line.split("\t")
-            report.append(f"{corner} {clock}: budgets count from {pin}, early {early} ps, late {late} ps "
+            report.append(f"{mode} {corner} {clock}: budgets count from {pin}, early {early} ps, late {late} ps "
                           f"(mean over the registers {mean} ps)")
+
+
+# The hand-off wires must be sign-off's own. Only the writer's time of day may differ.
+def check_parasitics(args, failures, report):
+    report.append("")
+    if len(args.spef) != len(args.signoff_spef):
+        failures.add(f"parasitics: {len(args.spef)} hand-off files against {len(args.signoff_spef)} of sign-off")
+        return
+    for ours, theirs in zip(args.spef, args.signoff_spef):
+        try:
+            with open(ours) as mine, open(theirs) as reference:
+                number = 0
+                for number, (line, other) in enumerate(itertools.zip_longest(mine, reference), 1):
+                    if line == other:
+                        continue
+                    if line and other and line.startswith("*DATE ") and other.startswith("*DATE "):
+                        continue
+                    failures.add(f"parasitics: {ours} differs from {theirs} at line {number}: "
+                                 f"{(line or 'end of file').strip()[:60]} | {(other or 'end of file').strip()[:60]}")
+                    break
+                else:
+                    report.append(f"parasitics: {ours} equals {theirs} but the date, {number} lines")
+        except OSError as error:
+            failures.add(f"parasitics: {error}")
+
+
+def reference_pins(path):
+    pins = defaultdict(set)
+    pattern = re.compile(r"^set_(?:input|output)_delay .*-clock \[get_clocks \{(\w+)\}\] .*"
+                         r"-reference_pin \[get_pins \{([^}]+)\}\]")
+    for line in Path(path).read_text().splitlines():
+        match = pattern.match(line)
+        if match:
+            pins[match.group(1)].add(match.group(2))
+    return pins
+
+
+# The hand-off constraints are written at SS, so their budgets must count from the
+# registers that the block's own session found there.
+def check_constraints(args, failures, report):
+    report.append("")
+    for path in args.constraints:
+        match = re.search(r"cattail_ifd_(\w+)\.sdc$", path)
+        if not match:
+            failures.add(f"constraints: no mode in the name {path}")
+            continue
+        mode = match.group(1)
+        written = reference_pins(path)
+        found = {}
+        reference = Path(args.dir) / f"reference_{mode}_SS.txt"
+        if not reference.is_file():
+            failures.add(f"constraints: missing {reference}")
+            continue
+        for line in reference.read_text().splitlines():
+            clock, *_, pin = line.split("\t")
+            found[clock] = pin
+        for clock in ("clk", "axi_clk"):
+            pins = sorted(written.get(clock, ()))
+            if pins != [found.get(clock)]:
+                failures.add(f"constraints: {Path(path).name} counts {clock} budgets from "
+                             f"{', '.join(pins) or 'no register'}, the block at SS from {found.get(clock)}")
+            else:
+                report.append(f"{Path(path).name}: {clock} budgets count from {pins[0]}, as in the block at SS")
 
 
 def write_top(args):
@@ -443,6 +511,9 @@ def main():
     report.add_argument("--synth-netlist", required=True)
     report.add_argument("--signoff", required=True)
     report.add_argument("--liberty", nargs="+", required=True)
+    report.add_argument("--constraints", nargs="+", required=True)
+    report.add_argument("--spef", nargs="+", required=True)
+    report.add_argument("--signoff-spef", nargs="+", required=True)
     report.add_argument("--dir", required=True)
     args = parser.parse_args()
 
@@ -452,7 +523,7 @@ def main():
 
     failures = Failures()
     lines = []
-    for step in (check_pins, check_cells, check_ports):
+    for step in (check_pins, check_cells, check_parasitics, check_ports, check_constraints):
         try:
             step(args, failures, lines)
         except (OSError, KeyError, ValueError) as error:

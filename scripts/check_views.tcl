@@ -1,7 +1,10 @@
 set role $::env(VIEW_CHECK_ROLE)
 set corner $::env(TIMING_CORNER)
 set out_dir $::env(VIEW_CHECK_DIR)
-set handoff_sdc $::env(VIEW_SDC)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set mode $::env(VIEW_MODE)
+set session ${mode}_$corner
 
 # worst setup and hold slack of every signal port but the clocks, and the cell at the
 # other end of the worst path where the layout is read
@@ -43,13 +46,51 @@ proc write_port_slacks {file} {
     close $handle
 }
 
-if {$role eq "block"} {
-    source [file dirname [info script]]/timing_session.tcl
+# the routed layout with the kit's cells, at the corner of the session
+proc read_layout {} {
+    global platform lib_dir corner
+    set def_file $::env(TIMING_DEF)
+    if {![file readable $def_file]} {
+        error "missing input $def_file"
+    }
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $platform/lef/fakeregfile_128x64.lef
+    read_lef $platform/lef/fakeregfile_32x46.lef
+    foreach vt {LVT RVT SLVT} {
+        foreach group {SEQ INVBUF SIMPLE AO OA} {
+            read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+        }
+    }
+    read_liberty $lib_dir/fakeregfile_128x64.lib
+    read_liberty $lib_dir/fakeregfile_32x46.lib
+    read_def $def_file
+}
 
-    # The budgets count from the register that the constraints picked when they were
-    # read. The written constraints name it, so it is taken from there.
-    write_sdc -no_timestamp $out_dir/block_$corner.sdc
-    set handle [open $out_dir/block_$corner.sdc]
+if {$role eq "block"} {
+    set sdc_file $::env(TIMING_SDC)
+    set spef_file $::env(TIMING_SPEF)
+    foreach file [list $sdc_file $spef_file] {
+        if {![file readable $file]} {
+            error "missing input $file"
+        }
+    }
+    read_layout
+
+    # The budgets count from the register nearest the mean clock arrival when the
+    # constraints are read. Sign-off reads them on the extracted wires, so the SPEF goes
+    # first, and again after the constraints, whose port loads are not timed until then.
+    read_spef $spef_file
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    read_spef $spef_file
+    puts "session: [file tail $::env(TIMING_DEF)] at $corner, $mode constraints read on [file tail $spef_file]"
+
+    # The written constraints name the reference register of each clock.
+    write_sdc -no_timestamp $out_dir/block_$session.sdc
+    set handle [open $out_dir/block_$session.sdc]
     set text [read $handle]
     close $handle
     set references [dict create]
@@ -59,29 +100,35 @@ if {$role eq "block"} {
             dict set references $clock $name 1
         }
     }
-    set handle [open $out_dir/reference_$corner.txt w]
+
+    # A register other than the one the final wires give would mean the constraints saw
+    # other arrivals than sign-off does.
+    set handle [open $out_dir/reference_$session.txt w]
     foreach clock {clk axi_clk} {
         set pins [expr {[dict exists $references $clock] ? [dict keys [dict get $references $clock]] : {}}]
         if {[llength $pins] != 1} {
             error "the budgets of $clock count from [llength $pins] registers, not one"
         }
         set pin [get_pins [lindex $pins 0]]
+        set nearest [dict get [at_mean_arrival $clock] -reference_pin]
+        if {[get_full_name $pin] ne [get_full_name $nearest]} {
+            error "the budgets of $clock count from [get_full_name $pin], but the mean arrival on these wires is nearest [get_full_name $nearest]"
+        }
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
         puts $handle [format "%s\t%.2f\t%.2f\t%.2f\t%s" $clock $early $late \
             [mean_clock_arrival $clock] [get_full_name $pin]]
     }
     close $handle
-    puts [exec cat $out_dir/reference_$corner.txt]
+    puts [exec cat $out_dir/reference_$session.txt]
 
-    write_port_slacks $out_dir/block_$corner.txt
+    write_port_slacks $out_dir/block_$session.txt
 } elseif {$role eq "model"} {
-    set platform $::env(FLOW_HOME)/platforms/asap7
     set name [string tolower $corner]
 
     # the model and the library of the driving cell
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_2*.lib*]] 0]
-    read_liberty $::env(VIEW_DIR)/cattail_ifd_$name.lib
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_2*.lib*]] 0]
+    read_liberty $::env(VIEW_DIR)/cattail_ifd_${mode}_$name.lib
     read_verilog $out_dir/chip_top.v
     link_design chip_top
 
@@ -90,7 +137,7 @@ if {$role eq "block"} {
     # neighbour balanced to the block's insertion delay launches and captures that much
     # later, so every input budget moves later and every output budget earlier by the
     # block's own arrival, late for -max and early for -min.
-    set handle [open $out_dir/reference_$corner.txt]
+    set handle [open $out_dir/reference_$session.txt]
     foreach line [split [string trim [read $handle]] \n] {
         lassign [split $line \t] clock early late
         set arrival($clock,min) $early
@@ -100,7 +147,7 @@ if {$role eq "block"} {
 
     # the block's hand-off constraints at the top: reference pins and the lines that
     # name the block's own design or cells stay out
-    set handle [open $handoff_sdc]
+    set handle [open $::env(VIEW_DIR)/cattail_ifd_$mode.sdc]
     set text [read $handle]
     close $handle
     set shifted 0
@@ -121,10 +168,10 @@ if {$role eq "block"} {
             eval $line
         }
     }
-    puts "model session at $corner: $shifted port delays shifted, [llength $skipped] lines left out"
+    puts "model session of $mode at $corner: $shifted port delays shifted, [llength $skipped] lines left out"
     foreach line $skipped { puts "  left out: $line" }
 
-    write_port_slacks $out_dir/model_$corner.txt
+    write_port_slacks $out_dir/model_$session.txt
 } else {
     error "unknown role $role"
 }
