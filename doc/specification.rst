@@ -467,20 +467,26 @@ ECO flow
    settings as release 1.0.
 #. The two synthesized netlists are compared endpoint by endpoint: the data input of
    each flip-flop, the enable of each clock gate, each macro input and each output
-   port. Each endpoint gets a signature of its fan-in cone down to flip-flops, ports,
-   macro outputs and tie cells, built from cell types and pins and not from gate or net
-   names. An endpoint whose signature differs, or that exists only in the patched
-   netlist, is changed, and the list must equal the expected one above.
+   port. Every net is evaluated from the cells' Liberty functions over 1,024 patterns,
+   with flip-flop outputs, ports and macro outputs as leaves that take the same values
+   in both netlists by name. 768 patterns draw each leaf bit alone, and in the other
+   256 the bits of equal index mostly agree, so that two registers can be equal, which
+   a 21-bit comparison needs. An endpoint whose value differs, or that exists only in
+   the patched netlist, is changed, and the list must equal the expected one above.
+   Synthesis rebuilds much of the logic differently after any change, so a comparison
+   by structure would find thousands of endpoints, while the function finds the 18.
 #. The stage starts from the routed and filled 1.0 database and removes the fill first.
-   Each changed endpoint is disconnected from its driver. The cone of each changed
-   endpoint is copied from the patched netlist, gates under new names and flip-flops
-   under the names the patched netlist gives them, so that registers match in the
-   equivalence checks. A net of the cone whose signature equals that of a net of the
-   1.0 synthesized netlist is not copied but taken from the routed gate of the same
-   name that still drives it. The other leaves join the database's nets of the same
-   flip-flops, ports and macro pins. Synthesized and routed flip-flops have only a QN
-   output (``DFFHQN`` and its scan twin ``SDFH``), so a leaf keeps its polarity. An
-   input port that release 1.0 left unread (``desc_data[40]``) gets a port buffer.
+   Each changed endpoint is disconnected from its driver. Its cone is copied from the
+   patched netlist, gates under new names and flip-flops under the names the patched
+   netlist gives them, so that registers match in the equivalence checks. A net of the
+   cone whose value equals that of a net of the routed 1.0 netlist is not copied but
+   taken from that net's driver, unless its value is 1 in fewer than 32 patterns or 0
+   in fewer than 32, where equal values prove little. The other leaves join the
+   database's nets of the same flip-flops, ports and macro pins. Synthesized and
+   routed flip-flops have only a QN output (``DFFHQN`` and its scan twin ``SDFH``), so
+   a leaf keeps its polarity. An input port that release 1.0 left unread
+   (``desc_data[40]``) gets a port buffer. The equivalence check of sign-off proves
+   the result, so a net taken wrongly cannot pass unseen.
 #. Every gate that then drives nothing is removed, back through the old cones of the
    disconnected endpoints, until none is left. The removal stops at flip-flops, clock
    gates, macros and taps, so removed gates lie in the 1.0 cones of the changed
@@ -492,10 +498,12 @@ ECO flow
    therefore keeps one clock, and the ``axi_clk`` part of chain 15 takes no new
    flip-flop.
 #. Every cell of release 1.0 is locked. A new cell starts at the mean position of the
-   cells and pins on its signal nets that have a place, in repeated passes, so that
-   cells whose neighbors are all new follow the first ones placed. Cells are then
-   legalized into free sites, and no cell of release 1.0 moves. The 1.0 layout has no
-   spare cells, so this is a placement ECO and not a metal-only change.
+   cells it connects to directly, the driver of each input and the loads of its output,
+   in repeated passes, so that cells whose neighbors are all new follow the first ones
+   placed. The other loads of a shared input net are left out, because a wide net such
+   as a stall copy would pull the cell toward its middle. Cells are then legalized into
+   free sites, and no cell of release 1.0 moves. The 1.0 layout has no spare cells, so
+   this is a placement ECO and not a metal-only change.
 #. The wires of every net whose pins changed are removed, and the nets are routed by
    incremental global routing and detailed routing.
 #. Setup and hold are repaired on the routed wires at SS and FF in both modes, with the
