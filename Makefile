@@ -106,7 +106,8 @@ doc/layout_placed.png: $(BUILD)/place/place.def flow/picture.tcl
 
 picture-routed: doc/layout.png
 
-doc/layout.png: $(BUILD)/final/final.def flow/picture.tcl
+# the routed layout of the current release, the ECO of release 1.1
+doc/layout.png: $(BUILD)/eco/final/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 # what CI runs: the flow through global placement, then its checks, equivalence and the
@@ -120,7 +121,7 @@ ci-flow: global-place
 
 # every command the flow and the checks call
 tools-present:
-	@for tool in signoff $(TOOL_COMMANDS) openroad sta verilator klayout python3; do \
+	@for tool in signoff $(TOOL_COMMANDS) openroad sta verilator klayout python3 patch; do \
 	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
