@@ -1,53 +1,90 @@
 Cattail-IFD integration notes
 =============================
 
-.. |signoff| replace:: ``make signoff`` at commit c5c183f (release 1.0)
+.. |signoff| replace:: ``make eco-signoff`` at commit d717c89 (release 1.1)
 
 ``cattail_ifd`` chooses the AV1 dual interpolation filter for each 8x8 luma unit of an
 encoder core, and one macro sits in each of the chip's eight cores. It is one flat
 ASAP7 block with a die of 133.164 x 102.870 um (13,698.6 um2) around a core of
-131.004 x 100.710 um. It holds 38,233 standard cells and seven register files,
+131.004 x 100.710 um. Release 1.1 holds 38,928 standard cells and seven register files,
 and runs ``clk`` at 889 ps at SS (0.63 V, 100 C) with ``axi_clk`` at half that rate.
 
-Every timing, drop, power and scan figure below comes from the whole sign-off run of the
-routed layout (|signoff|) or from the project's own checks that this target runs after
-it on the same layout. Pin and grid figures are those of the abstract.
-Ports, fields and registers are given in the Cattail-IFD interface.
+Release 1.1 is a functional ECO on the layout of release 1.0. It adds the descriptor's
+``same_filter`` bit and keeps the outline, the pins and their order, the placement of
+every 1.0 cell but 19 removed gates, and the clock tree but 17 new sinks. The abstract
+of 1.1 equals that of 1.0 apart from its first line, so a chip floorplan made for 1.0
+takes 1.1 unchanged. Release 1.0 still builds and signs off from the same checkout.
+
+Every timing, drop, power and scan figure below is that of release 1.1 and comes from
+the whole sign-off run of its layout (|signoff|) or from the project's own checks that
+this target runs after it on the same layout. Pin and grid figures are those of the
+abstract. Ports, fields and registers are given in the Cattail-IFD interface.
+
+Descriptor bit 40
+-----------------
+
+Release 1.1 reads descriptor bit 40, ``same_filter``, which restricts the decision to
+pairs 0, 4 and 8 (Cattail-IFD interface, descriptor table). Release 1.0 ignored it,
+and its senders were free to drive it with any value. Every sender must drive bit 40 to
+0 unless it asks for the restriction, and bits 63:41 stay ignored. A block of release
+1.0 given the bit set silently decides over all nine pairs, and the ``ID`` register
+reads the same in both releases, so the chip must know from its netlist which release
+it holds. Latency, throughput and the decision word are those of release 1.0.
 
 Views
 -----
 
-============= ======================================= ============== ===============================
-View          File                                    Target         Made from
-============= ======================================= ============== ===============================
-layout        ``build/gds/cattail_ifd.gds``           ``make gds``   routed DEF, kit cell layouts
-abstract      ``build/views/cattail_ifd.lef``         ``make views`` routed database
-netlist       ``build/views/cattail_ifd.v``           ``make views`` routed database
-parasitics    ``build/views/cattail_ifd_ss.spef``,    ``make views`` routed wires
-              ``build/views/cattail_ifd_ff.spef``
-timing models ``build/views/cattail_ifd_ss.lib``,     ``make views`` netlist, SPEF, ``func`` SDC
-              ``build/views/cattail_ifd_ff.lib``
-constraints   ``build/views/cattail_ifd_func.sdc``,   ``make views`` both modes on the routed tree
-              ``build/views/cattail_ifd_shift.sdc``
-============= ======================================= ============== ===============================
+======= ===================== ===================== ==================== ========================
+Release Layout                Views                 Target               Read back by
+======= ===================== ===================== ==================== ========================
+1.0     ``build/final``       ``build/views``       ``make views``       ``make check-views``
+1.1     ``build/eco/final``   ``build/eco/views``   ``make eco-views``   ``make eco-check-views``
+======= ===================== ===================== ==================== ========================
 
-Each Liberty model is written in a session that loads only its corner (SS at 0.63 V
-and 100 C, FF at 0.77 V and 0 C), because with both corners loaded the fast model takes
-the slow clock-to-output delays. The models are made from the ``func`` constraints with
-``set_driving_cell`` removed, since the model would otherwise count the boundary driver
-into every arc. They cover ``func`` only, and ``shift`` is timed on the netlist with the
-SPEF and the shift SDC. The models carry the insertion delay of each clock as
-clock-tree-path arcs. Both SPEF files come from the one set of extraction rules that
-the kit has, and they differ only in rounding. The corner lies in the cell libraries.
+============= =========================================== ==================================
+View          File                                        Made from
+============= =========================================== ==================================
+layout        ``cattail_ifd.gds`` in the GDS folder       routed DEF, kit cell layouts
+abstract      ``cattail_ifd.lef``                         routed database
+netlist       ``cattail_ifd.v``                           routed database
+parasitics    ``cattail_ifd_ss.spef``,                    routed DEF, OpenROAD extraction
+              ``cattail_ifd_ff.spef``
+timing models ``cattail_ifd_func_ss.lib``,                netlist, SPEF, SDC of the mode
+              ``cattail_ifd_func_ff.lib``,
+              ``cattail_ifd_shift_ss.lib``,
+              ``cattail_ifd_shift_ff.lib``
+constraints   ``cattail_ifd_func.sdc``,                   both modes at SS on the SPEF
+              ``cattail_ifd_shift.sdc``
+============= =========================================== ==================================
+
+The GDS folders are ``build/gds`` (1.0) and ``build/eco/gds`` (1.1). The abstract and the
+four models of release 1.1 are also committed under ``views/`` by ``make views-commit``,
+and the 1.1 sign-off rebuilds and compares them.
+
+The parasitics are extracted from the routed DEF with the kit's rules by the same
+extraction that sign-off runs, and they equal sign-off's apart from the date line. The
+read-back fails otherwise. The kit has one set of extraction rules, so the SS and FF
+files are the same, and the corner lies in the cell libraries.
+
+Each Liberty model is written in a session that loads only its mode and corner (SS at
+0.63 V and 100 C, FF at 0.77 V and 0 C), because with both corners loaded the fast model
+takes the slow clock-to-output delays. A model is made from its mode's constraints with
+``set_driving_cell`` removed, since it would otherwise count the boundary driver into
+every arc. The models carry the insertion delay of each clock as clock-tree-path arcs.
+The first line of the abstract and of each model names the make target and the layout it
+was made from.
 
 Port budgets count from the mean clock arrival at the registers. The hand-off SDC files
-therefore give each budget against a register clock pin chosen at that arrival at SS,
-and they apply to the flat netlist with its SPEF, not to the models.
+therefore give each budget against the register clock pin nearest that arrival at SS,
+which is the register that sign-off's constraints name. They apply to the flat netlist
+with its SPEF. With the models, every input budget must be moved later and every output
+budget earlier by the reference register's arrival at each corner, late for ``-max`` and
+early for ``-min`` (Hand-off views read back, section Port timing).
 
 The seven register files (five ``fakeregfile_128x64`` and two ``fakeregfile_32x46``)
 are instances in the netlist and empty cells in the GDS, since the kit has no layout for
 them. The chip must merge their layouts. Their Liberty views are typical only and are
-used at every corner with a 10% derate, so every register-file arc in both models is a
+used at every corner with a 10% derate, so every register-file arc in the models is a
 typical arc, and every path, power and drop figure that involves a register file is an
 estimate. A register file delivered for the chip must behave as the project's model does
 (Cattail-IFD specification, section Memories), because the stall relies on read data
@@ -97,9 +134,9 @@ Rail    Drop             Worst at                              Limit Run
 The check counts each register file at its power from Liberty on the workload
 (6.18 mW to 6.19 mW) plus the 2 mW of the specification. It therefore assumes about
 8.2 mW in each register file, more than the 2 mW per SRAM of the specification. The
-power of the block on the workload at TT is 72.76 mW, 57.29 mW of it in the register
-files with the added 14 mW included. A register file that draws more than this
-assumption invalidates the figure. The drop of the chip grid up to the M9 pins adds to
+power of the block on the workload at TT is 72.82 mW (72.76 mW for release 1.0),
+57.29 mW of it in the register files with the added 14 mW included. A register file that
+draws more than this assumption invalidates the figure. The drop of the chip grid up to the M9 pins adds to
 that of the block, and the 3% limit is shared between the two levels. This leaves 1.35%
 on ``VDD`` and 1.25% on ``VSS`` for the chip grid at this block.
 
@@ -119,27 +156,29 @@ port to the mean arrival at the registers and register-file clock pins.
 ===================================== ====== ====== ====== ============================
 Figure (ps)                           SS     TT     FF     Run
 ===================================== ====== ====== ====== ============================
-``clk`` mean arrival                  227.7  166.8  133.0  |signoff|
+``clk`` mean arrival                  227.8  166.9  133.0  |signoff|
 ``axi_clk`` mean arrival              234.9  172.9  137.9  |signoff|
-latest clock pin, both clocks         258.1         152.1  own check ``clock-targets``
-skew, both clocks and register files  24.6          19.5   own check ``clock-targets``
+latest clock pin, both clocks         257.9         153.1  own check ``clock-targets``
+skew, both clocks and register files  23.5          20.6   own check ``clock-targets``
 ===================================== ====== ====== ====== ============================
 
 The own check takes late arrivals with the 5% derate of the constraints, which puts its
-figures about 5% above arrivals without derate. The largest skew of one clock in sign-off is
-30.2 ps, and the registers on port paths lie within 12.0 ps of the mean arrival of their
-clock. The specification asks for at most 350 ps of insertion delay and 80 ps of skew.
+figures about 5% above arrivals without derate. The largest skew of one clock in sign-off
+is 30.1 ps, and the registers on port paths lie within 12.0 ps of the mean arrival of
+their clock. The specification asks for at most 350 ps of insertion delay and 80 ps of skew.
 
 =================== ========== ========== ==========
 Worst slack (ps)    SS         TT         FF
 =================== ========== ========== ==========
-setup, ``func``     +37.0      +181.7     +237.0
-hold, ``func``      +20.9      +11.3      +5.9
-setup, ``shift``    +2,269.5   +2,341.3   +2,378.9
-hold, ``shift``     +20.9      +11.3      +5.9
+setup, ``func``     +20.3      +155.7     +219.5
+hold, ``func``      +25.3      +13.5      +7.2
+setup, ``shift``    +2,269.8   +2,341.5   +2,379.0
+hold, ``shift``     +25.3      +13.5      +7.2
 =================== ========== ========== ==========
 
-These slacks come from |signoff|. The worst hold paths end on scan inputs (``SI``).
+These slacks come from |signoff|. The worst setup path ends on the enable of the clock
+gate of the cost stage's best-pair registers, which the ECO changed. The worst hold path
+at FF ends in the AXI rate table.
 
 Scan
 ----
@@ -155,22 +194,33 @@ east. Each chain runs north through the west half of its strip and back south th
 the east half. Chain 15 starts at ``scan_in[15]`` and walks through all 329 ``axi_clk``
 flip-flops, each time to the nearest one. It then passes the lockup latch
 ``scan_lockup_latch`` (``DLLx1_ASAP7_75t_L``), which is clocked by ``axi_clk`` and open
-while that clock is low, and walks through the 168 ``clk`` flip-flops nearest the
+while that clock is low, and walks through the ``clk`` flip-flops nearest the
 ``axi_clk`` domain to ``scan_out[15]``. The latch changes its output on the falling
 edge, half a shift period away from the capturing ``clk`` edge, so the junction does not
 depend on the skew between the two ports.
 
-======= =============================== ================ ==============
-Chain   Clock                           Flip-flops       End to end
-======= =============================== ================ ==============
-0       ``clk``                         496              not inverted
-1 to 14 ``clk``                         497              inverted
-15      ``axi_clk``, latch, ``clk``     329 + 168 = 497  inverted
-======= =============================== ================ ==============
+Release 1.1 put each of its 17 new flip-flops into a chain directly ahead of the 1.0
+flip-flop on the same gated clock whose name is nearest its own, so eight chains grew by
+one to five flip-flops and their inversion follows the new length.
+
+======== =============================== ================ ==============
+Chain    Clock                           Flip-flops       End to end
+======== =============================== ================ ==============
+0        ``clk``                         499              inverted
+1        ``clk``                         500              not inverted
+2, 3     ``clk``                         497              inverted
+4        ``clk``                         499              inverted
+5        ``clk``                         498              not inverted
+6        ``clk``                         502              not inverted
+7        ``clk``                         497              inverted
+8, 9     ``clk``                         498              not inverted
+10 to 14 ``clk``                         497              inverted
+15       ``axi_clk``, latch, ``clk``     329 + 169 = 498  not inverted
+======== =============================== ================ ==============
 
 The chains were traced in the routed netlist by the own check ``scan-shift`` after
-|signoff|, which then shifted 697 times at 5 ns with both clocks from one source and
-compared 3,201 bits. The scan flip-flops (``SDFH*``) have only a ``QN`` output, and each
+|signoff|, which then shifted 702 times at 5 ns with both clocks from one source and
+compared 3,264 bits. The scan flip-flops (``SDFH*``) have only a ``QN`` output, and each
 link runs from ``QN`` to the next ``SI``. A bit is therefore inverted once per
 flip-flop, and the latch does not invert it.
 

@@ -12,3 +12,16 @@ cattail_ifd,setup_slack_ns,0.036977
 cattail_ifd,synth_cells,30203
 cattail_ifd,timed_endpoints,41480
 cattail_ifd,wire_length_um,197574
+cattail_ifd_eco,bench_cycles_per_unit,180
+cattail_ifd_eco,cell_area_um2,6240.21
+cattail_ifd_eco,core_area_um2,13193.4
+cattail_ifd_eco,die_area_um2,13698.6
+cattail_ifd_eco,excepted_endpoints,0
+cattail_ifd_eco,exceptions,1
+cattail_ifd_eco,hold_slack_ns,0.007166
+cattail_ifd_eco,period_ns,0.889
+cattail_ifd_eco,power_mw,72.8204
+cattail_ifd_eco,setup_slack_ns,0.020262
+cattail_ifd_eco,synth_cells,30181
+cattail_ifd_eco,timed_endpoints,41565
+cattail_ifd_eco,wire_length_um,199147
