@@ -1,7 +1,7 @@
 Cattail-IFD integration notes
 =============================
 
-.. |signoff| replace:: ``make eco-signoff`` at commit d717c89 (release 1.1)
+.. |signoff| replace:: ``make signoff`` at commit 793a613 (release 1.1)
 
 ``cattail_ifd`` chooses the AV1 dual interpolation filter for each 8x8 luma unit of an
 encoder core, and one macro sits in each of the chip's eight cores. It is one flat

@@ -19,3 +19,5 @@ release bars 1.0,c5c183f,sign-off,37.0,0.0,5.9,0,0,13698.6,59.71,38233,signoff_r
 ECO stage release 1.1,d717c89,ECO detailed route,13.5,0.0,7.4,,0,13698.6,60.14,38928,eco_run.rst
 sign-off release 1.1 (eco-signoff --record),d717c89,sign-off,20.3,0.0,7.2,,0,13698.6,60.14,38928,eco_run.rst
 views read back 1.0 and 1.1,676e360,views,,,,,,,,38928,views_check.rst
+clean-checkout sign-off release 1.1 (both layouts),793a613,sign-off,20.3,0.0,7.2,,0,13698.6,60.14,38928,signoff_release_1_1.rst
+release bars 1.1,793a613,sign-off,20.3,0.0,7.2,,0,13698.6,60.14,38928,signoff_release_1_1.rst
