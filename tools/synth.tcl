@@ -1,5 +1,5 @@
-# gatesyn script: gatesyn tools/synth.tcl OUT_DIR FILE_LIST COLUMNS THREADS
-lassign $argv out_dir file_list columns threads
+# gatesyn script: gatesyn tools/synth.tcl OUT_DIR FILE_LIST COLUMNS THREADS SDC
+lassign $argv out_dir file_list columns threads sdc
 file mkdir $out_dir
 
 set_thread_count $threads
@@ -45,7 +45,7 @@ foreach line [split [read $handle] "\n"] {
         continue
     }
     # behavioural models of the macros and the clock gate are for simulation only
-    if {[string match models/* $line]} continue
+    if {[string match models/* $line] || [string match */models/* $line]} continue
     if {![file exists $line] && [file exists $list_dir/$line]} {
         set line $list_dir/$line
     }
@@ -57,7 +57,8 @@ foreach folder $includes {
 }
 read_rtl -top cattail_ifd -parameter COLUMNS=$columns {*}$sources
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+puts "constraints: $sdc"
+read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out_dir/stages
 

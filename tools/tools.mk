@@ -8,15 +8,16 @@ TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
 
 TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -1; laypnr --version 2>/dev/null | head -1; eqcheck --version 2>/dev/null | head -1)
 
-# synthesize OUT_DIR FILE_LIST COLUMNS
-synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(THREADS)
+# synthesize OUT_DIR FILE_LIST COLUMNS, under the functional constraints of SDC_FUNC
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(THREADS) $(SDC_FUNC)
 
 # equivalence reference: reference OUT_FILE FILE_LIST COLUMNS
 reference = gatesyn ref --top cattail_ifd --threads $(THREADS) -G COLUMNS=$(3) \
 	$(addprefix --lib ,$(EQUIVALENCE_LIBRARIES)) --remove-port scan_out \
-	--findings $(1).findings -o $(1) $(filter-out models/%,$(shell grep -v '^\s*\(//\|#\|$$\)' $(2)))
+	--findings $(1).findings -o $(1) $(filter-out models/% %/models/%,$(shell grep -v '^\s*\(//\|#\|$$\)' $(2)))
 
-# layout SCRIPT LOG
+# layout SCRIPT LOG, with the hooks that name the router's own options
+export LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
 layout = laypnr -threads $(THREADS) -no_splash -log $(2) -exit $(1)
 
 # equivalence WORK_DIR, run in the real folder with its inputs one level below
