@@ -5,18 +5,37 @@ THREADS ?= 8
 COLUMNS ?= 2
 BUILD ?= build
 
+# The level that a call builds and checks: release 1.0 by default, or with GRADE=1250
+# the speed grade of release 1.2, whose file sets its own constraints, sources,
+# settings and build folder for every stage, check and view.
+RELEASE_BUILD := $(BUILD)
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+RTL_LIST := rtl/files.f
+RTL_FILES_RELEASE := rtl/files.f $(shell grep -v '^\s*\(//\|#\|$$\)' rtl/files.f 2>/dev/null)
+RTL_FILES := $(RTL_FILES_RELEASE)
+SOURCES :=
+FLOW_SETTINGS :=
+OUTLINE_DEF :=
+ROUTE_REPAIR :=
+SIGNOFF_CONFIG := signoff/cattail_ifd.toml
+GRADE ?=
+ifneq ($(GRADE),)
+include grade/$(GRADE).mk
+endif
+
 include tools/tools.mk
 
 export FLOW_HOME
 export BUILD_DIR := $(abspath $(BUILD))
 export PROJECT_DIR := $(CURDIR)
+export SDC_FUNC SDC_SHIFT FLOW_SETTINGS OUTLINE_DEF
 
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 LEF_FILES := $(KIT_LEF)/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeregfile_32x46.lef
-RTL_FILES := rtl/files.f $(shell grep -v '^\s*\(//\|#\|$$\)' rtl/files.f 2>/dev/null)
-FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc /opt/signoff/sdc.tcl
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(FLOW_SETTINGS)
 
 # $(call stamp,FILE,INPUTS,WORDS) rewrites FILE only when the content of the inputs or
 # the words change, so that stages follow content and not dates.
@@ -33,17 +52,17 @@ all: place check-floorplan equivalence picture early
 # synthesis
 synth: $(BUILD)/synth/cattail_ifd.v
 
-$(BUILD)/synth/inputs.sha256: FORCE
-	$(call stamp,$@,tools/synth.tcl constraints/func.sdc /opt/signoff/sdc.tcl $(RTL_FILES),columns=$(COLUMNS) $(TOOL_VERSIONS))
+$(BUILD)/synth/inputs.sha256: FORCE | $(SOURCES)
+	$(call stamp,$@,tools/synth.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(RTL_FILES),columns=$(COLUMNS) $(TOOL_VERSIONS))
 
 $(BUILD)/synth/cattail_ifd.v: $(BUILD)/synth/inputs.sha256
-	$(call synthesize,$(BUILD)/synth,rtl/files.f,$(COLUMNS)) 2>&1 | tee $(BUILD)/synth/synth.log
+	$(call synthesize,$(BUILD)/synth,$(RTL_LIST),$(COLUMNS)) 2>&1 | tee $(BUILD)/synth/synth.log
 
 # floorplan, pins, grid, taps and scan swap
 floorplan: $(BUILD)/floorplan/floorplan.def
 
-$(BUILD)/floorplan/inputs.sha256: FORCE | $(BUILD)/synth/cattail_ifd.v
-	$(call stamp,$@,$(BUILD)/synth/cattail_ifd.v flow/floorplan.tcl flow/power.tcl flow/scan_swap.tcl $(FLOW_COMMON),$(TOOL_VERSIONS))
+$(BUILD)/floorplan/inputs.sha256: FORCE | $(BUILD)/synth/cattail_ifd.v $(OUTLINE_DEF)
+	$(call stamp,$@,$(BUILD)/synth/cattail_ifd.v flow/floorplan.tcl flow/power.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(OUTLINE_DEF),$(TOOL_VERSIONS))
 
 $(BUILD)/floorplan/floorplan.def: $(BUILD)/floorplan/inputs.sha256
 	$(call layout,flow/floorplan.tcl,$(BUILD)/floorplan/floorplan.log)
@@ -71,6 +90,7 @@ PLACED ?= $(BUILD)/place/place.def
 
 check-floorplan: $(BUILD)/floorplan/floorplan.def $(PLACED)
 	python3 scripts/check_floorplan.py $(BUILD)/floorplan/floorplan.def $(PLACED) $(LEF_FILES)
+	$(if $(GRADE),python3 scripts/compare_constraints.py constraints/func.sdc $(SDC_FUNC) constraints/shift.sdc $(SDC_SHIFT))
 
 # equivalence of the stitched netlist with the RTL, scan_en held at 0
 EQUIVALENCE := $(BUILD)/equivalence
@@ -86,7 +106,7 @@ $(EQUIVALENCE)/report.json: $(EQUIVALENCE)/inputs.sha256
 	for library in $(EQUIVALENCE_LIBRARIES); do \
 	    zcat -f $$library > $(EQUIVALENCE)/inputs/lib/$$(basename $$library .gz); \
 	done
-	$(call reference,$(EQUIVALENCE)/inputs/reference.v,rtl/files.f,$(COLUMNS))
+	$(call reference,$(EQUIVALENCE)/inputs/reference.v,$(RTL_LIST),$(COLUMNS))
 	cp -r $(BUILD)/synth/stages $(EQUIVALENCE)/inputs/stages
 	python3 scripts/remove_ports.py $(BUILD)/global_place/global_place.v $(EQUIVALENCE)/inputs/netlist.v scan_out
 	$(call equivalence,$$(realpath $(EQUIVALENCE)))
@@ -96,7 +116,7 @@ EARLY_DEF ?= $(BUILD)/place/place.def
 EARLY_OUT ?= $(BUILD)/signoff_early
 
 early: $(EARLY_DEF)
-	signoff run signoff/cattail_ifd.toml --early $(EARLY_DEF) --out $(EARLY_OUT) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(EARLY_OUT) -j $(THREADS)
 
 # layout picture
 picture: doc/layout_placed.png
@@ -152,7 +172,7 @@ ci:
 
 # clock tree, port buffers and repair in both modes
 .PHONY: cts global-route route gds views picture-routed
-LAYOUT_COMMON := $(FLOW_COMMON) flow/scenes.tcl constraints/shift.sdc
+LAYOUT_COMMON := $(FLOW_COMMON) flow/scenes.tcl $(SDC_SHIFT)
 
 cts: $(BUILD)/cts/cts.def
 
@@ -171,14 +191,35 @@ $(BUILD)/global_route/inputs.sha256: FORCE | $(BUILD)/cts/cts.def
 $(BUILD)/global_route/global_route.def: $(BUILD)/global_route/inputs.sha256
 	$(call layout,flow/global_route.tcl,$(BUILD)/global_route/global_route.log)
 
-# detailed route and fill
+# detailed route and fill; with ROUTE_REPAIR set, a stage of its own repairs setup and
+# hold on the extracted wires between them
 route: $(BUILD)/final/final.def
 
+ifeq ($(ROUTE_REPAIR),)
 $(BUILD)/final/inputs.sha256: FORCE | $(BUILD)/global_route/global_route.def
 	$(call stamp,$@,$(BUILD)/global_route/global_route.def flow/route.tcl $(LAYOUT_COMMON),$(TOOL_VERSIONS))
 
 $(BUILD)/final/final.def: $(BUILD)/final/inputs.sha256
 	$(call layout,flow/route.tcl,$(BUILD)/final/route.log)
+else
+.PHONY: detailed-route
+
+detailed-route: $(BUILD)/route/route.def
+
+$(BUILD)/route/inputs.sha256: FORCE | $(BUILD)/global_route/global_route.def
+	$(call stamp,$@,$(BUILD)/global_route/global_route.def flow/route.tcl $(LAYOUT_COMMON),$(TOOL_VERSIONS))
+
+$(BUILD)/route/route.def: $(BUILD)/route/inputs.sha256
+	ROUTE_REPAIR=1 $(call layout,flow/route.tcl,$(BUILD)/route/route.log)
+
+$(BUILD)/final/inputs.sha256: FORCE | $(BUILD)/route/route.def
+	$(call stamp,$@,$(BUILD)/route/route.def flow/route_repair.tcl flow/views_spef.tcl $(LAYOUT_COMMON),$(TOOL_VERSIONS))
+
+$(BUILD)/final/final.def: $(BUILD)/final/inputs.sha256
+	VIEW_DEF=$(BUILD)/route/route.def VIEW_DIR=$(BUILD)/route/parasitics openroad -no_splash -threads $(THREADS) \
+	    -log $(BUILD)/route/parasitics.log -exit flow/views_spef.tcl
+	$(call layout,flow/route_repair.tcl,$(BUILD)/final/route_repair.log)
+endif
 
 # GDS: the routed DEF with the cells' layouts; the register files have none
 KIT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -194,26 +235,44 @@ $(BUILD)/gds/cattail_ifd.gds: $(BUILD)/final/final.def flow/gds.py
 
 include flow/views.mk
 
-# the whole sign-off from a clean checkout: the routed layout, its GDS and views, the
-# sign-off command, the floorplan check on the placed layout, the own checks on the
-# routed layout with the flow's parasitics, the views read back, and the register-file
-# pin report of both modes; then the same for the ECO layout of release 1.1
-.PHONY: signoff
+# the sign-off of the level that GRADE selects: the sign-off command, the floorplan check,
+# the own checks on the routed layout with its extracted wires, the views read back and
+# the register-file pin report of both modes
+.PHONY: signoff level-signoff released-layouts
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_ARGS ?=
-ROUTED_CHECKS := STITCHED_NETLIST=$(BUILD)/final/final.v TIMING_DEF=$(BUILD)/final/final.def \
-	TREE_DEF=$(BUILD)/final/final.def SPEF_SS=$(BUILD)/views/cattail_ifd_ss.spef \
-	SPEF_FF=$(BUILD)/views/cattail_ifd_ff.spef
+PENDING_PREFIX ?=
+ROUTED_CHECKS = CHECKS=$(BUILD)/checks RTL_LIST=$(RTL_LIST) FUNC_SDC=$(SDC_FUNC) \
+	SYNTH_NETLIST=$(BUILD)/synth/cattail_ifd.v STITCHED_NETLIST=$(BUILD)/final/final.v \
+	TIMING_DEF=$(BUILD)/final/final.def TREE_DEF=$(BUILD)/final/final.def \
+	SPEF_SS=$(BUILD)/views/cattail_ifd_ss.spef SPEF_FF=$(BUILD)/views/cattail_ifd_ff.spef \
+	PENDING_PREFIX=$(PENDING_PREFIX)
+FLOORPLAN_CHECKED ?= $(if $(GRADE),$(BUILD)/final/final.def,$(BUILD)/place/place.def)
 
-signoff: gds views eco-gds eco-views
+level-signoff: gds views
 	status=0; \
-	signoff run signoff/cattail_ifd.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan PLACED=$(FLOORPLAN_CHECKED) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ROUTED_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	for mode in func shift; do \
-	    $(MAKE) --no-print-directory macro-pins $(ROUTED_CHECKS) FUNC_SDC=constraints/$$mode.sdc || status=1; \
+	    sdc=$$([ $$mode = func ] && echo $(SDC_FUNC) || echo $(SDC_SHIFT)); \
+	    $(MAKE) --no-print-directory macro-pins $(ROUTED_CHECKS) FUNC_SDC=$$sdc MACRO_MODE=$$mode || status=1; \
 	done; \
+	exit $$status
+
+# The routed layouts of releases 1.0 and 1.1 stay byte for byte as released.
+released-layouts: $(RELEASE_BUILD)/final/final.def $(RELEASE_BUILD)/eco/final/final.def
+	cd $(RELEASE_BUILD) && sha256sum --check $(CURDIR)/runs/released_layouts.sha256
+
+# the whole sign-off from a clean checkout: release 1.0, its ECO of release 1.1, and the
+# speed grade of release 1.2, each with its own checks
+signoff: gds views eco-gds eco-views
+	status=0; \
+	$(MAKE) --no-print-directory released-layouts || status=1; \
+	$(MAKE) --no-print-directory level-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory GRADE=1250 level-signoff || status=1; \
 	exit $$status
 include eco/eco.mk
+include grade/rules.mk

@@ -571,3 +571,160 @@ clear), the bit changing from unit to unit in back-to-back units under stalls, a
 bit set around a core reset. Three planted faults must each fail the testbench: the bit
 ignored at the decision, the bit taken from the previous unit, and a tie that takes a
 mixed pair while the bit is set.
+
+Release 1.2 speed grade
+-----------------------
+
+Release 1.2 is a faster grade of the release 1.1 block for parts whose encoder cores run
+at 1.25 GHz. It has the function of release 1.1, the ``same_filter`` bit included, the
+same seven register files, and the outline, pins, pin order and ports of the routed 1.1
+layout, so that it takes the same place in the core floorplan. It decides one unit every
+180 cycles, 144 ns at 800 ps, which is 6.94 million units a second. Releases 1.0 and 1.1
+are built and signed off unchanged beside it.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.1
+     - Release 1.2
+   * - core clock at SS (0.63 V, 100 C)
+     - 889 ps
+     - 800 ps
+   * - AXI4-Lite clock, ``clk`` divided by 2
+     - 1,778 ps
+     - 1,600 ps
+   * - setup and hold uncertainty
+     - 25 ps, 10 ps
+     - 25 ps, 10 ps
+   * - derates on cells and nets, on the register files
+     - 5%, 10%
+     - 5%, 10%
+   * - input and output budgets of ``desc_*``, ``ref_*``, ``src_*``
+     - 355 ps
+     - 355 ps
+   * - input and output budgets of ``dec_*``
+     - 445 ps
+     - 445 ps
+   * - input and output budgets of ``s_axi_*``
+     - 980 ps
+     - 980 ps
+   * - modes
+     - ``func``, ``shift`` at 200 MHz
+     - ``func``, ``shift`` at 200 MHz
+   * - insertion delay, skew over both clocks
+     - at most 350 ps, within 80 ps
+     - at most 350 ps, within 80 ps
+   * - SLVT share of cells
+     - at most 35%
+     - at most 35%
+   * - routing layers
+     - signals M1 to M7, power M8 and M9
+     - signals M1 to M7, power M8 and M9
+   * - static drop per rail, with per register file
+     - 3%, 2 mW
+     - 3%, 2.22 mW
+   * - cycles per unit with ``dec_ready`` high
+     - 180
+     - 180
+   * - die
+     - 133.164 x 102.870 um
+     - 133.164 x 102.870 um, pins as release 1.1
+
+The port budgets keep their picoseconds. They are the launch and wire delays of the
+neighbors, which do not shrink with this block's clock. The 2 mW that the static drop
+assumes in every register file at 1.125 GHz is scaled with the clock to 2.22 mW. The
+stall and broadcast rules of the sections Stall and Broadcast nets hold unchanged, and
+no multicycle or false path stands on those nets.
+
+Constraints and settings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's functional constraints (``constraints/func_1250.sdc``) differ from those of
+release 1.1 in the two clock periods alone, and its ``shift`` constraints are those of
+release 1.1. A check compares the two files line by line and fails on any other
+difference. The grade is built from the release 1.1 sources (``rtl/`` with the release
+1.1 patch) by the same flow scripts, with one make variable (``GRADE=1250``) that selects
+the grade's constraints, sources, settings and build folder for every stage, check and
+view. Every check that reads constraints prints the clock periods it read.
+
+Outline and area budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan stage takes the die, core, rows, tracks and pins from the routed 1.1
+layout instead of sizing a core of its own. The core is 131.004 x 100.710 um, 13,193 um2.
+The register files take 1,609 um2 and the taps 85 um2, so 11,499 um2 are left for
+standard cells and routing. Release 1.0 started placement at 54.0% of the core (5,433 um2
+of cells at scan size) and was routed at 59.7% without overflow or routing violations.
+
+Buffering and sizing grew the cells of release 1.0 by a factor of 1.138 from placement
+start to routing (5,433 to 6,182 um2). The grade is held to a routed utilization of at
+most 66% and to a placement start of at most 59% (at most 6,090 um2 of cells at scan
+size, 12% more than release 1.0), which grown by the same factor routes at 65.4%.
+Utilization counts standard cells, register files and taps, without fill, over the core
+area. The routed bound is a judgement from the release 1.0 layout and not a measured
+limit of the router, and a grade that misses its clock by more grows by more. The
+floorplan and scan check holds the grade to both figures in place of the 54% start.
+
+Macros are placed by the rules of the section Floorplan. For the 1.1 core these give the
+1.1 positions. A macro may be moved where the grade's paths call for it, and the run
+record then gives the reason.
+
+Decision ready at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dec_ready`` arrives 445 ps after the mean clock arrival, and the stall rule allows no
+second register on it, so its logic must fit in what the cycle leaves. To a flip-flop
+clocked at the mean arrival that is 800 - 445 - 25 = 330 ps, less the flip-flop's setup
+(about 20 ps). The skid's clock gates have less. A gate stands above its bank in the
+tree, so its clock arrives about 100 ps before the mean arrival, and its setup at SS is
+about 70 ps, which leaves about 150 ps from the pin to the gate's enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Budget
+   * - input pin and port buffer
+     - 35 ps
+   * - buffering to the stall copies and the skid
+     - 30 ps
+   * - skid logic to a clock-gate enable (``pop``, ``head_load``, ``spare_load``)
+     - 85 ps
+   * - total to the enable of a skid clock gate
+     - 150 ps
+
+The skid and the stall copies therefore stand near the east pins, so that the port net
+is short and lightly loaded. A copy's output reaches its region with a full cycle. Hold
+delay goes only on a branch that needs it (the data input of a stall copy, say), never
+between the port and its buffer. In release 1.1 a hold buffer stood there and took
+44 ps, so its worst ``dec_ready`` setup at 800 ps would be -55.8 ps.
+
+Repair after detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After detailed routing the grade's flow extracts the wires as sign-off does and repairs
+setup and hold at SS and FF in both modes, with margins of 10 ps for setup and 5 ps for
+hold on top of the uncertainty. Hold buffers go only onto paths whose endpoint the
+extracted timing reads under the hold margin. The changed nets are routed again, and
+fill follows. The run record gives the endpoints under the margin before and after, the
+buffers inserted and the setup slack that the hold repair took from the worst paths.
+
+Sign-off of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade has its own sign-off configuration with the grade's limits unchanged. It names
+the grade's sources, testbench, netlist, DEF and GDS, and compares the final layout with
+the routed 1.1 layout: ports, pins, pin order and outline must be unchanged. The planted
+faults of releases 1.0 and 1.1 (stall, broadcast, reset and ``same_filter``) are applied
+to the grade's sources, and each must fail the testbench. The grade's abstract and
+timing models are committed in a folder of their own and compared with a rebuild. The
+project's own checks run on the grade's layout with the grade's constraints: the scan
+shift through every chain, the four-state reset, insertion delay and skew, the SLVT
+share, the floorplan and scan check, the stall and broadcast slack at SS and FF, the
+register-file pin report in both modes and the views read back. An open item of the
+grade is listed under the key ``cattail_ifd_1250`` for a check of sign-off, and under
+``cattail_ifd_1250_`` followed by the check's name for one of the project's own checks.

@@ -73,9 +73,27 @@ proc strict_queries {} {
     }
 }
 
+# the constraints of a mode, as the build chooses them for the level it makes
+proc mode_constraints {mode} {
+    set name SDC_[string toupper $mode]
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return [file join $::env(PROJECT_DIR) $::env($name)]
+    }
+    return $::env(PROJECT_DIR)/constraints/$mode.sdc
+}
+
+proc report_periods {mode} {
+    set periods {}
+    foreach clock [all_clocks] {
+        lappend periods "[get_full_name $clock] [format %g [get_property $clock period]] ps"
+    }
+    puts "constraints: $mode from [file tail [mode_constraints $mode]], [join $periods {, }]"
+}
+
 proc read_constraints {mode} {
     strict_queries
-    read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
+    read_sdc [mode_constraints $mode]
+    report_periods $mode
     source $::platform/setRC.tcl
 }
 
@@ -86,6 +104,29 @@ proc check_constraints {} {
     if {$text ne ""} {
         puts $text
         error "check_setup found gaps in the constraints"
+    }
+}
+
+# Hold repair. Where the settings ask, it stops once every endpoint meets the margin,
+# and the nets of hold_free_ports take no delay.
+proc repair_hold {} {
+    set options {}
+    if {$::hold_repair_to_margin} {
+        if {![info exists ::env(LAYOUT_HOOKS)] || ![file readable $::env(LAYOUT_HOOKS)]} {
+            error "the hold repair to the margin needs the router's hooks (LAYOUT_HOOKS)"
+        }
+        source $::env(LAYOUT_HOOKS)
+        lappend options {*}[hold_repair_limit]
+    }
+    set held {}
+    foreach port $::hold_free_ports {
+        set net [[[ord::get_db_block] findBTerm $port] getNet]
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    repair_timing -hold -hold_margin $::hold_margin {*}$options
+    foreach net $held {
+        $net setDoNotTouch 0
     }
 }
 

@@ -52,7 +52,7 @@ report_scenes $build/cts/before_repair.txt
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -93,15 +93,19 @@ proc split_stack {stack limit} {
 }
 
 proc floorplan {core_width core_height} {
-    global core_margin stacks input_strip macro_grid horizontal_pass_share lane_array_share
-    global macro_halo row_end_rule placed_stacks
+    global core_margin
     set die_width [expr {$core_width + 2 * $core_margin}]
     set die_height [expr {$core_height + 2 * $core_margin}]
     initialize_floorplan -site asap7sc7p5t \
         -die_area [list 0 0 $die_width $die_height] \
         -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
     source $::platform/openRoad/make_tracks.tcl
+    place_macros $core_width $core_height
+}
 
+proc place_macros {core_width core_height} {
+    global core_margin stacks input_strip macro_grid horizontal_pass_share lane_array_share
+    global macro_halo row_end_rule placed_stacks
     foreach inst [concat {*}[dict values $stacks]] {
         $inst setPlacementStatus UNPLACED
     }
@@ -133,24 +137,82 @@ proc floorplan {core_width core_height} {
     }
 }
 
-# Size the core for the target utilization with the taps counted. The first pass
-# counts the taps that such a core takes, the second sizes it with them.
-set tap_area 0.0
-foreach pass {1 2} {
-    set core_area [expr {($cell_area + $macro_area + $tap_area) / $utilization}]
-    set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] 0.27]
-    set core_width [snap [expr {$core_area / $core_height}] 0.054]
-    floorplan $core_width $core_height
-    tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-        -halo_width_x $macro_halo -halo_width_y $macro_halo
+# The floorplan of an earlier routed layout without its cells and wires: die, rows,
+# tracks and signal pins. Supply pins come from the grid.
+proc outline_copy {source target} {
+    set input [open $source]
+    set text [read $input]
+    close $input
+    set kept {}
+    set pins {}
+    set section ""
+    set pin ""
+    foreach line [split $text \n] {
+        if {$section eq ""} {
+            if {[regexp {^(COMPONENTS|NETS|SPECIALNETS|VIAS|NONDEFAULTRULES|BLOCKAGES|PINS) } $line -> section]} continue
+            if {$line ne "END DESIGN"} {
+                lappend kept $line
+            }
+        } elseif {$line eq "END $section"} {
+            set section ""
+        } elseif {$section eq "PINS"} {
+            append pin $line\n
+            if {[string index [string trimright $line] end] eq ";"} {
+                if {![regexp {\+ USE (POWER|GROUND)} $pin]} {
+                    lappend pins [string trimright $pin \n]
+                }
+                set pin ""
+            }
+        }
+    }
+    if {![llength $pins]} {
+        error "no signal pins in $source"
+    }
+    lappend kept "PINS [llength $pins] ;" {*}$pins "END PINS" "END DESIGN"
+    set output [open $target w]
+    puts $output [join $kept \n]
+    close $output
+}
+
+proc count_taps {} {
+    global db block dbu tap_cell
     set taps {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $tap_cell} { lappend taps $inst }
     }
     set tap_master [$db findMaster $tap_cell]
-    set tap_area [expr {[llength $taps] * [$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
-    if {$pass == 1} {
-        foreach inst $taps { odb::dbInst_destroy $inst }
+    set area [expr {[llength $taps] * [$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
+    return [list $taps $area]
+}
+
+# The die, core, rows, tracks and pins are either those of the layout that this one
+# replaces, so that the block drops into the same place, or sized for the target
+# utilization with the taps counted. There the first pass counts the taps that such a
+# core takes, the second sizes it with them.
+set outline_def [expr {[info exists ::env(OUTLINE_DEF)] ? $::env(OUTLINE_DEF) : ""}]
+if {$outline_def ne ""} {
+    outline_copy $outline_def $build/floorplan/outline.def
+    read_def -floorplan_initialize $build/floorplan/outline.def
+    set core [$block getCoreArea]
+    set core_width [expr {[$core dx] / double($dbu)}]
+    set core_height [expr {[$core dy] / double($dbu)}]
+    place_macros $core_width $core_height
+    tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+        -halo_width_x $macro_halo -halo_width_y $macro_halo
+    lassign [count_taps] taps tap_area
+} else {
+    set tap_area 0.0
+    foreach pass {1 2} {
+        set core_area [expr {($cell_area + $macro_area + $tap_area) / $utilization}]
+        set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] 0.27]
+        set core_width [snap [expr {$core_area / $core_height}] 0.054]
+        floorplan $core_width $core_height
+        tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+            -halo_width_x $macro_halo -halo_width_y $macro_halo
+        lassign [count_taps] taps tap_area
+        if {$pass == 1} {
+            foreach inst $taps { odb::dbInst_destroy $inst }
+        }
     }
 }
 set start_utilization [expr {($cell_area + $macro_area + $tap_area) / ($core_width * $core_height)}]
@@ -236,12 +298,15 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 set x_source [expr {[[[lindex [dict get $stacks source] 0] getBBox] xMin] / double($dbu)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
-set_io_pin_constraint -pin_names $west_pins -region left:*
-set_io_pin_constraint -pin_names $east_pins -region right:*
-set_io_pin_constraint -pin_names $axi_pins -region bottom:[format %.3f $x_source]-[format %.3f [expr {$die_width - 2}]]
-set_io_pin_constraint -pin_names $south_pins -region bottom:2-[format %.3f $x_source]
-set_io_pin_constraint -pin_names $scan_pins -group -order
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
+# An earlier layout gives the pins where it gives the outline.
+if {$outline_def eq ""} {
+    set_io_pin_constraint -pin_names $west_pins -region left:*
+    set_io_pin_constraint -pin_names $east_pins -region right:*
+    set_io_pin_constraint -pin_names $axi_pins -region bottom:[format %.3f $x_source]-[format %.3f [expr {$die_width - 2}]]
+    set_io_pin_constraint -pin_names $south_pins -region bottom:2-[format %.3f $x_source]
+    set_io_pin_constraint -pin_names $scan_pins -group -order
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
+}
 
 # scan flip-flops
 source [file dirname [info script]]/scan_swap.tcl

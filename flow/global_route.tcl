@@ -18,7 +18,7 @@ report_scenes $build/global_route/before_repair.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

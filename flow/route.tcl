@@ -12,14 +12,23 @@ check_antennas
 
 detailed_route -output_drc $build/final/drc.rpt -verbose 1
 set cells [report_cells]
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
 
-# Database and DEF go out before extraction, which drops the router's patches.
-write_db $build/final/final.odb
-write_def $build/final/final.def
-write_verilog $build/final/final.v
+# With a repair after detailed routing, the routed database goes to that stage unfilled.
+if {[info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR) eq "1"} {
+    file mkdir $build/route
+    write_db $build/route/route.odb
+    write_def $build/route/route.def
+    write_verilog $build/route/route.v
+} else {
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
 
-extract_wires -for_timing
-report_stage final $cells
+    # Database and DEF go out before extraction, which drops the router's patches.
+    write_db $build/final/final.odb
+    write_def $build/final/final.def
+    write_verilog $build/final/final.v
+
+    extract_wires -for_timing
+    report_stage final $cells
+}

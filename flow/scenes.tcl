@@ -15,7 +15,8 @@ proc read_modes {} {
     foreach mode {func shift} {
         set_mode $mode
         strict_queries
-        read_sdc -mode $mode $::env(PROJECT_DIR)/constraints/$mode.sdc
+        read_sdc -mode $mode [mode_constraints $mode]
+        report_periods $mode
     }
     set_mode func
     source $::platform/setRC.tcl

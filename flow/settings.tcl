@@ -53,9 +53,16 @@ set clock_cluster_diameter 40
 set axi_delay_limit 10
 set setup_margin 10
 set hold_margin 5
+set hold_repair_to_margin 0
+set hold_free_ports {}
 
 # routing
 # Every net that crosses a macro stack from west to east does so on M6, whose straps
 # already take about an eighth of its tracks, so M6 and M7 keep back less than the lower layers.
 set route_adjustment {M2-M5 0.25 M6-M7 0.1}
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# a grade's own settings, read after these
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source [file join $::env(PROJECT_DIR) $::env(FLOW_SETTINGS)]
+}

@@ -62,7 +62,8 @@ $(1)check-views: $$($(1)VIEW_FILES)
 	        session=$$$${mode}_$$$$corner; \
 	        echo "timing sessions of $$$$mode at $$$$corner"; \
 	        VIEW_CHECK_ROLE=block VIEW_MODE=$$$$mode TIMING_CORNER=$$$$corner \
-	        TIMING_SDC=constraints/$$$$mode.sdc TIMING_SPEF=$(4)/cattail_ifd_$$$${corner,,}.spef \
+	        TIMING_SDC=$$$$([ $$$$mode = func ] && echo $$(SDC_FUNC) || echo $$(SDC_SHIFT)) \
+	        TIMING_SPEF=$(4)/cattail_ifd_$$$${corner,,}.spef \
 	        openroad -no_splash -threads $$(VIEW_CHECK_THREADS) -exit scripts/check_views.tcl \
 	            > $(5)/block_$$$$session.log 2>&1 || { status=1; tail -n 5 $(5)/block_$$$$session.log; }; \
 	        VIEW_CHECK_ROLE=model VIEW_MODE=$$$$mode TIMING_CORNER=$$$$corner \
@@ -88,7 +89,7 @@ $(eval $(call views_rules,,$(BUILD)/final,$(BUILD)/gds/cattail_ifd.gds,$(VIEWS),
 # The abstract and the models of release 1.1 are committed under views/. Sign-off
 # rebuilds them and compares, so the copies are taken from a build and never edited.
 .PHONY: views-commit
-VIEWS_BUILT ?= $(BUILD)/eco/views
+VIEWS_BUILT ?= $(if $(GRADE),$(BUILD)/views,$(BUILD)/eco/views)
 VIEWS_COMMITTED ?= views
 COMMITTED_VIEWS := cattail_ifd.lef $(VIEW_MODELS)
 

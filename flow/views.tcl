@@ -22,7 +22,7 @@ read_spef $spef
 
 # The model counts the input driver into every arc, so it is made from a copy of the
 # constraints without set_driving_cell. The wires are read again after the SDC's loads.
-set handle [open $::env(PROJECT_DIR)/constraints/$mode.sdc]
+set handle [open [mode_constraints $mode]]
 set text [read $handle]
 close $handle
 regsub -all -line {^set_driving_cell .*$} $text {} text

@@ -21,7 +21,7 @@ read_def $::env(VIEW_LAYOUT)/final.def
 read_spef $views/cattail_ifd_ss.spef
 set ::clock_tree_built 1
 strict_queries
-read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
+read_sdc [mode_constraints $mode]
 set file $views/cattail_ifd_$mode.sdc
 write_sdc -no_timestamp $file
 

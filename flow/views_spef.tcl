@@ -12,7 +12,7 @@ foreach vt {L R SL} {
 }
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_32x46.lef
-read_def $::env(VIEW_LAYOUT)/final.def
+read_def [expr {[info exists ::env(VIEW_DEF)] ? $::env(VIEW_DEF) : "$::env(VIEW_LAYOUT)/final.def"}]
 extract_wires
 write_spef $slow.raw
 

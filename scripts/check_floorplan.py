@@ -27,11 +27,16 @@ FOLLOW = {"BUF": ("A", "Y"), "HB": ("A", "Y"), "INV": ("A", "Y"), "CKINV": ("A",
 
 
 def read_settings():
+    # a grade's own settings, named by FLOW_SETTINGS, are read after the flow's
     settings = {}
-    for line in SETTINGS.read_text().splitlines():
-        match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    paths = [SETTINGS]
+    if os.environ.get("FLOW_SETTINGS"):
+        paths.append(SETTINGS.parent.parent / os.environ["FLOW_SETTINGS"])
+    for path in paths:
+        for line in path.read_text().splitlines():
+            match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -156,9 +161,21 @@ def main():
     core_width, core_height = core_x1 - core_x0, core_y1 - core_y0
     area = sum(sizes[master][0] * sizes[master][1] for master, _ in start.components.values())
     utilization = 100 * area / (core_width * core_height)
-    target = 100 * float(settings["utilization"])
-    check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-          f"utilization at placement start {utilization:.2f}% (target {target:.0f} +-{UTILIZATION_TOLERANCE:.0f})")
+    if "utilization_start_limit" in settings:
+        # a fixed outline: the start and the later stage are held to an area budget
+        start_limit = 100 * float(settings["utilization_start_limit"])
+        check(utilization <= start_limit,
+              f"utilization at placement start {utilization:.2f}% (at most {start_limit:.0f})")
+        later = sum(sizes[master][0] * sizes[master][1] for master, _ in placed.components.values()
+                    if not master.startswith("FILLER"))
+        later_utilization = 100 * later / (core_width * core_height)
+        later_limit = 100 * float(settings["utilization_routed_limit"])
+        check(later_utilization <= later_limit,
+              f"utilization of {os.path.basename(sys.argv[2])} without fill {later_utilization:.2f}% (at most {later_limit:.0f})")
+    else:
+        target = 100 * float(settings["utilization"])
+        check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+              f"utilization at placement start {utilization:.2f}% (target {target:.0f} +-{UTILIZATION_TOLERANCE:.0f})")
     unswapped = [n for n, (m, _) in start.components.items() if m.startswith("DFFHQN")]
     check(not unswapped, f"every flip-flop is a scan flip-flop at placement start ({len(unswapped)} plain)")
     aspect = core_width / core_height

@@ -86,7 +86,11 @@ if {$role eq "block"} {
     set ::clock_tree_built 1
     read_sdc $sdc_file
     read_spef $spef_file
-    puts "session: [file tail $::env(TIMING_DEF)] at $corner, $mode constraints read on [file tail $spef_file]"
+    set periods {}
+    foreach clock [all_clocks] {
+        lappend periods "[get_full_name $clock] [format %g [get_property $clock period]] ps"
+    }
+    puts "session: [file tail $::env(TIMING_DEF)] at $corner, $mode constraints [file tail $sdc_file] ([join $periods {, }]) read on [file tail $spef_file]"
 
     # The written constraints name the reference register of each clock.
     write_sdc -no_timestamp $out_dir/block_$session.sdc

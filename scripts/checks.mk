@@ -21,7 +21,8 @@ TREE_DEF ?= $(BUILD)/cts/cts.def
 SPEF_SS ?=
 SPEF_FF ?=
 CLOCK_TREE ?= $(if $(SPEF_SS),1,0)
-FUNC_SDC ?= constraints/func.sdc
+SDC_FUNC ?= constraints/func.sdc
+FUNC_SDC ?= $(SDC_FUNC)
 TIMING_THREADS ?= 3
 
 OWN_CHECKS := scan-shift reset-x stall-slack clock-targets slvt-share
@@ -104,7 +105,7 @@ stall-slack:
 	    status=0; \
 	    SLACK_TABLE=$(CHECKS)/stall_slack/$$corner.txt \
 	    $(call timing_session,scripts/stall_slack.tcl,$$corner,$$log,$$spef,$(TIMING_DEF),$(CLOCK_TREE)) || status=$$?; \
-	    grep '^constraints:\|^PASS stall-slack\|^FAIL stall-slack' $$log || true; \
+	    grep '^session:\|^constraints:\|^PASS stall-slack\|^FAIL stall-slack' $$log || true; \
 	    if [ $$status -ne 0 ] || ! grep -q '^PASS stall-slack' $$log; then \
 	        failed=1; \
 	        grep -q '^FAIL stall-slack' $$log || { tail -n 5 $$log; echo "FAIL stall-slack $$corner: the timing session ended without a result (exit $$status)"; }; \
@@ -135,7 +136,7 @@ macro-pins:
 	    status=0; \
 	    MACRO_TABLE=$(CHECKS)/macro_pins/$(MACRO_MODE)/$$corner.txt \
 	    $(call timing_session,scripts/macro_pins.tcl,$$corner,$$log,$$spef,$(TIMING_DEF),1) || status=$$?; \
-	    grep '^REPORT macro-pins\|^FAIL macro-pins' $$log || true; \
+	    grep '^session:\|^REPORT macro-pins\|^FAIL macro-pins' $$log || true; \
 	    if [ $$status -ne 0 ] || ! grep -q '^REPORT macro-pins' $$log; then \
 	        failed=1; \
 	        grep -q '^FAIL macro-pins' $$log || { tail -n 5 $$log; echo "FAIL macro-pins $$corner: the timing session ended without a result (exit $$status)"; }; \

@@ -46,4 +46,8 @@ if {$spef_file ne ""} {
     set parasitics "parasitics estimated from placement"
 }
 set clocking [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
-puts "session: [file tail $def_file] at $corner, $clocking, $parasitics"
+set periods {}
+foreach clock [all_clocks] {
+    lappend periods "[get_full_name $clock] [format %g [get_property $clock period]] ps"
+}
+puts "session: [file tail $def_file] at $corner, $clocking, $parasitics, [file tail $sdc_file] ([join $periods {, }])"

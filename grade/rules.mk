@@ -1,0 +1,31 @@
+# rules of a speed grade, active with GRADE set
+
+ifneq ($(GRADE),)
+.PHONY: grade-src
+
+# the release 1.1 sources patched for the grade, with the grade's clocks in design.json;
+# paths in the copy's lists point into it
+grade-src: $(GRADE_SRC)/design.json
+
+$(BUILD)/src.sha256: FORCE
+	$(call stamp,$@,$(GRADE_PATCHES) $(RTL_FILES_RELEASE) $(wildcard tb/* models/*) design.json grade/$(GRADE).mk,$(GRADE_SRC))
+
+$(GRADE_SRC)/design.json: $(BUILD)/src.sha256
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r rtl models tb design.json $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do \
+	    patch -p1 --batch --forward --no-backup-if-mismatch -d $(GRADE_SRC) < $$patch || exit 1; \
+	done
+	sed -i -E 's#^(rtl|models)/#$(GRADE_SRC)/\1/#' $(GRADE_SRC)/rtl/files.f
+	sed -i -E 's#"(rtl|tb|models)/#"$(GRADE_SRC)/\1/#g; s#"constraints/func.sdc"#"$(SDC_FUNC)"#' $(GRADE_SRC)/design.json
+	for pair in $(GRADE_PERIODS); do \
+	    sed -i -E "s#(_ns\": )$${pair%%:*}([,}]|$$)#\1$${pair##*:}\2#" $(GRADE_SRC)/design.json; \
+	done
+	test -z "$$(find $(GRADE_SRC) -name '*.rej' -o -name '*.orig')"
+	grep -q '"$(SDC_FUNC)"' $(GRADE_SRC)/design.json
+
+# The grade's floorplan starts from the routed layout of release 1.1.
+$(OUTLINE_DEF):
+	$(MAKE) --no-print-directory GRADE= BUILD=$(RELEASE_BUILD) eco-route
+endif
