@@ -45,7 +45,7 @@ foreach line [split [read $handle] "\n"] {
         continue
     }
     # behavioural models of the macros and the clock gate are for simulation only
-    if {[string match models/* $line] || [string match */models/* $line]} continue
+    if {[string match models/* $line]} continue
     if {![file exists $line] && [file exists $list_dir/$line]} {
         set line $list_dir/$line
     }
