@@ -14,7 +14,7 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(THREADS) $(SDC_FUNC)
 # equivalence reference: reference OUT_FILE FILE_LIST COLUMNS
 reference = gatesyn ref --top cattail_ifd --threads $(THREADS) -G COLUMNS=$(3) \
 	$(addprefix --lib ,$(EQUIVALENCE_LIBRARIES)) --remove-port scan_out \
-	--findings $(1).findings -o $(1) $(filter-out models/% %/models/%,$(shell grep -v '^\s*\(//\|#\|$$\)' $(2)))
+	--findings $(1).findings -o $(1) $(filter-out models/%,$(shell grep -v '^\s*\(//\|#\|$$\)' $(2)))
 
 # layout SCRIPT LOG, with the hooks that name the router's own options
 export LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
