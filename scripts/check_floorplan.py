@@ -124,14 +124,16 @@ class Layout:
 
 
 def read_pending():
-    # rows of signoff/pending are 'KEY reason'; only keys without a colon are the project's own
+    # rows of signoff/pending and tb/pending are 'KEY reason'; only keys without a colon
+    # are the project's own
     rows = {}
-    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending")
-    if os.path.exists(path):
-        for line in open(path):
-            words = line.split(None, 1)
-            if words and not words[0].startswith("#") and ":" not in words[0]:
-                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+    for path in (os.path.join(root, "signoff", "pending"), os.path.join(root, "tb", "pending")):
+        if os.path.exists(path):
+            for line in open(path):
+                words = line.split(None, 1)
+                if words and not words[0].startswith("#") and ":" not in words[0]:
+                    rows[words[0]] = words[1].strip() if len(words) > 1 else ""
     return rows
 
 
@@ -145,7 +147,10 @@ def main():
     failures = []
     pending = read_pending()
 
-    def check(ok, text, key=None):
+    # a level's own rows are keyed by its prefix and the check's name
+    level_key = os.environ.get("PENDING_PREFIX", "") + "check_floorplan" if os.environ.get("PENDING_PREFIX") else None
+
+    def check(ok, text, key=level_key):
         if not ok and key in pending:
             print(f"OPEN  {text} (pending {key}: {pending[key]})")
             return

@@ -24,6 +24,7 @@ CLOCK_TREE ?= $(if $(SPEF_SS),1,0)
 SDC_FUNC ?= constraints/func.sdc
 FUNC_SDC ?= $(SDC_FUNC)
 TIMING_THREADS ?= 3
+HOLD_FREE_PORTS ?=
 
 OWN_CHECKS := scan-shift reset-x stall-slack clock-targets slvt-share
 
@@ -49,13 +50,24 @@ endef
 timing_session = FLOW_HOME=$(FLOW_HOME) TIMING_DEF=$(5) TIMING_SDC=$(FUNC_SDC) TIMING_CORNER=$(2) \
 	TIMING_SPEF=$(4) CLOCK_TREE=$(6) openroad -no_splash -threads $(TIMING_THREADS) -exit $(1) > $(3) 2>&1
 
+# A level's open items stand in signoff/pending or tb/pending under PENDING_PREFIX and
+# the check's name (cattail_ifd_1250_stall_slack, say); a failed check with such a row
+# is reported as open. Levels without a prefix have no such rows.
+PENDING_PREFIX ?=
+
 own-checks:
-	@failed=""; \
+	@failed=""; opened=""; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory -f scripts/checks.mk $$check || failed="$$failed $$check"; \
+	    $(MAKE) --no-print-directory -f scripts/checks.mk $$check && continue; \
+	    key=$(PENDING_PREFIX)$${check//-/_}; \
+	    if [ -n "$(PENDING_PREFIX)" ] && grep -qs "^$$key\s" signoff/pending tb/pending; then \
+	        echo "OPEN $$check: pending $$key"; opened="$$opened $$check"; \
+	    else \
+	        failed="$$failed $$check"; \
+	    fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL own-checks:$$failed"; exit 1; fi; \
-	echo "PASS own-checks: $(OWN_CHECKS)"
+	echo "PASS own-checks: $(OWN_CHECKS)$${opened:+, open:$$opened}"
 
 cell-models:
 	@$(call require,$@,$(KIT_MODELS))
@@ -103,9 +115,9 @@ stall-slack:
 	    log=$(CHECKS)/stall_slack/$$corner.log; \
 	    rm -f $(CHECKS)/stall_slack/$$corner.txt $(CHECKS)/stall_slack/$${corner}_*.txt; \
 	    status=0; \
-	    SLACK_TABLE=$(CHECKS)/stall_slack/$$corner.txt \
+	    SLACK_TABLE=$(CHECKS)/stall_slack/$$corner.txt HOLD_FREE_PORTS="$(HOLD_FREE_PORTS)" \
 	    $(call timing_session,scripts/stall_slack.tcl,$$corner,$$log,$$spef,$(TIMING_DEF),$(CLOCK_TREE)) || status=$$?; \
-	    grep '^session:\|^constraints:\|^PASS stall-slack\|^FAIL stall-slack' $$log || true; \
+	    grep '^session:\|^constraints:\|^hold-free port\|^PASS stall-slack\|^FAIL stall-slack' $$log || true; \
 	    if [ $$status -ne 0 ] || ! grep -q '^PASS stall-slack' $$log; then \
 	        failed=1; \
 	        grep -q '^FAIL stall-slack' $$log || { tail -n 5 $$log; echo "FAIL stall-slack $$corner: the timing session ended without a result (exit $$status)"; }; \
@@ -134,7 +146,7 @@ macro-pins:
 	    log=$(CHECKS)/macro_pins/$(MACRO_MODE)/$$corner.log; \
 	    rm -f $(CHECKS)/macro_pins/$(MACRO_MODE)/$$corner.txt $(CHECKS)/macro_pins/$(MACRO_MODE)/$${corner}_pins.txt; \
 	    status=0; \
-	    MACRO_TABLE=$(CHECKS)/macro_pins/$(MACRO_MODE)/$$corner.txt \
+	    MACRO_TABLE=$(CHECKS)/macro_pins/$(MACRO_MODE)/$$corner.txt MACRO_MODE=$(MACRO_MODE) \
 	    $(call timing_session,scripts/macro_pins.tcl,$$corner,$$log,$$spef,$(TIMING_DEF),1) || status=$$?; \
 	    grep '^session:\|^REPORT macro-pins\|^FAIL macro-pins' $$log || true; \
 	    if [ $$status -ne 0 ] || ! grep -q '^REPORT macro-pins' $$log; then \

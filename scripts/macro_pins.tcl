@@ -8,7 +8,7 @@ set macros {
 }
 
 set output [file rootname $::env(MACRO_TABLE)]
-set mode [file rootname [file tail $sdc_file]]
+set mode [expr {[info exists ::env(MACRO_MODE)] ? $::env(MACRO_MODE) : [file rootname [file tail $sdc_file]]}]
 set block [ord::get_db_block]
 
 # worst path to each input pin, constrained or not

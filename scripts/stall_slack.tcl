@@ -345,6 +345,49 @@ close $table
 close $worst_table
 close $endpoint_list
 
+# A port named in HOLD_FREE_PORTS drives its port buffer alone, and no hold buffer stands
+# on its setup paths, which the stall rule leaves no cycle to spare. Only the data input
+# of a stall copy may take hold delay on a branch of its own.
+set hold_free_ports [expr {[info exists ::env(HOLD_FREE_PORTS)] ? $::env(HOLD_FREE_PORTS) : ""}]
+foreach name $hold_free_ports {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        lappend failures "no port $name"
+        continue
+    }
+    set cells {}
+    set lib_cells {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend cells [[$iterm getInst] getName]
+            lappend lib_cells [[[$iterm getInst] getMaster] getName]
+        }
+    }
+    if {[llength $cells] != 1 || ![string match BUF* [lindex $lib_cells 0]] || [regexp {^hold\d+$} [lindex $cells 0]]} {
+        lappend failures "$name drives [join $cells { }] ([join $lib_cells { }]), not a port buffer alone"
+    }
+    set held {}
+    set branches {}
+    set ends 0
+    foreach path [find_timing_paths -from [get_ports $name] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        incr ends
+        set endpoint [get_full_name [get_property $path endpoint]]
+        foreach point [get_property $path points] {
+            set pin [get_full_name [get_property $point pin]]
+            if {![regexp {^(hold\d+)/} $pin -> cell]} continue
+            if {[string match {stall_run_q*/D} $endpoint]} {
+                dict set branches $cell $endpoint
+            } else {
+                dict set held $cell $endpoint
+            }
+        }
+    }
+    puts "hold-free port $name: drives [join $cells { }] ([join $lib_cells { }]), $ends setup endpoints, [dict size $branches] hold buffers on stall copy branches, [dict size $held] elsewhere"
+    dict for {cell endpoint} $held {
+        lappend failures "hold buffer $cell on the path from $name to $endpoint"
+    }
+}
+
 if {[llength $failures]} {
     puts "FAIL stall-slack $corner ($clocking, $parasitics): [join $failures {, }]"
     exit 1
