@@ -29,7 +29,7 @@ include tools/tools.mk
 export FLOW_HOME
 export BUILD_DIR := $(abspath $(BUILD))
 export PROJECT_DIR := $(CURDIR)
-export SDC_FUNC SDC_SHIFT FLOW_SETTINGS OUTLINE_DEF
+export SDC_FUNC SDC_SHIFT FLOW_SETTINGS OUTLINE_DEF PENDING_PREFIX
 
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 LEF_FILES := $(KIT_LEF)/asap7_tech_1x_201209.lef \
@@ -126,8 +126,11 @@ doc/layout_placed.png: $(BUILD)/place/place.def flow/picture.tcl
 
 picture-routed: doc/layout.png
 
-# the routed layout of the current release, the ECO of release 1.1
-doc/layout.png: $(BUILD)/eco/final/final.def flow/picture.tcl
+# the routed layout of the current release, the speed grade of release 1.2, drawn with
+# GRADE=1250
+ROUTED_PICTURE_DEF ?= $(BUILD)/eco/final/final.def
+
+doc/layout.png: $(ROUTED_PICTURE_DEF) flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 # what CI runs: the flow through global placement, then its checks, equivalence and the
@@ -149,9 +152,10 @@ tools-present:
 include scripts/checks.mk
 
 # what CI runs on every landing: the lock, the design and the testbench with its coverage
-# and mutants, then the flow through global placement with its checks
+# and mutants, then the flow through global placement with its checks, and the same of
+# the release 1.1 ECO and the speed grade
 CI_SIGNOFF_OUT ?= $(BUILD)/signoff_ci
-CI_STEPS := ci-signoff ci-flow ci-eco
+CI_STEPS := ci-signoff ci-flow ci-eco ci-grade
 
 .PHONY: ci ci-signoff
 
@@ -242,11 +246,12 @@ include flow/views.mk
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_ARGS ?=
 PENDING_PREFIX ?=
+HOLD_FREE_PORTS ?=
 ROUTED_CHECKS = CHECKS=$(BUILD)/checks RTL_LIST=$(RTL_LIST) FUNC_SDC=$(SDC_FUNC) \
 	SYNTH_NETLIST=$(BUILD)/synth/cattail_ifd.v STITCHED_NETLIST=$(BUILD)/final/final.v \
 	TIMING_DEF=$(BUILD)/final/final.def TREE_DEF=$(BUILD)/final/final.def \
 	SPEF_SS=$(BUILD)/views/cattail_ifd_ss.spef SPEF_FF=$(BUILD)/views/cattail_ifd_ff.spef \
-	PENDING_PREFIX=$(PENDING_PREFIX)
+	PENDING_PREFIX=$(PENDING_PREFIX) HOLD_FREE_PORTS="$(HOLD_FREE_PORTS)"
 FLOORPLAN_CHECKED ?= $(if $(GRADE),$(BUILD)/final/final.def,$(BUILD)/place/place.def)
 
 level-signoff: gds views

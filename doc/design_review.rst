@@ -5,7 +5,10 @@ The plan was reviewed against the requirements alone, by working concrete cases 
 it. Each finding below was shown with a failing case, and the specification carries its
 fix. The last column names the test or run that covers it. The same_filter change of
 release 1.1 and its ECO plan were reviewed in the same way, against the requirements,
-the specification and the plan alone, and gave R14 to R18.
+the specification and the plan alone, and gave R14 to R18. The plan of the release 1.2
+speed grade was reviewed twice: once in its request, which gave G1 to G5, and once as
+written in the specification, by a reviewer who read only the requirements, the
+specification, the grade's limits and its constraints, which gave G6 to G9.
 
 .. list-table::
    :header-rows: 1
@@ -188,4 +191,87 @@ the specification and the plan alone, and gave R14 to R18.
        but the bit. The integration notes require senders to drive bit 40 to 0 unless
        they use it, and give the release of each set of views.
      - Integration notes; no test.
-
+   * - G1
+     - ``dec_ready`` had +76.8 ps of setup at SS at 889 ps on release 1.0 and +39.1 ps
+       on release 1.1, where a hold buffer sits between the port and its port buffer.
+       At 800 ps that is -12.2 and -49.9 ps, and the stall rule forbids a second
+       register on the port.
+     - high
+     - The specification budgets the logic from the port to the stall copies and the
+       skid, hold delay goes only on a branch that needs it, never on the port's own
+       net, and the skid stands near the east pins.
+     - Sign-off's slack check on the port at SS and FF, and the stall report of the
+       grade, which also fails if the port drives more than its port buffer or a hold
+       buffer stands on its setup paths.
+   * - G2
+     - The floorplan stage sized the core from the netlist at 54% and placed pins
+       itself, so an 800 ps netlist got another outline and other pins and no longer
+       dropped into the 1.1 place.
+     - high
+     - The floorplan reads die, core, rows, tracks and pins from the routed 1.1 layout.
+       The specification derives the cell area that this core takes, and the floorplan
+       check holds the grade to it. The locked limits bound the die's width and height.
+     - Sign-off's ``frozen`` check against the 1.1 layout (ports, pins, pin order,
+       outline), the die goals, and the floorplan check.
+   * - G3
+     - The worst 1.1 path runs through lines that two planted ``same_filter`` faults
+       change, so an RTL patch of the grade there would leave a fault that no longer
+       applies.
+     - medium
+     - A grade that changes a planted line plants the same fault again in a patch of
+       its own, and any RTL patch gets a review first. The grade needed no RTL change.
+     - The grade's ``faults`` check, one entry for each planted fault of 1.0 and 1.1.
+   * - G4
+     - With a locked pending list, a row without a colon was refused, so a miss of the
+       grade's own checks could not be listed.
+     - medium
+     - The locked list has a second row, ``cattail_ifd_1250_*``, for the grade's own
+       checks. The released configurations have none.
+     - ``signoff lock`` on a copy of the project with a row ``cattail_ifd_1250_stall_slack``
+       (passed) and with ``cattail_ifd_stall_slack`` (refused).
+   * - G5
+     - Six scripts named the constraint files by path, so synthesis, repair, the stall
+       report and the hand-off SDC would have used 889 ps and passed.
+     - high
+     - One make variable, ``GRADE``, selects the grade's constraints, sources, settings
+       and build folder for every stage, check and view, and every stage and check
+       prints the periods it read.
+     - The grade's early sign-off in CI, and the periods printed by each stage and
+       check.
+   * - G6
+     - The skid's clock gates take their clock about 100 ps before the mean arrival and
+       have about 70 ps of setup, so the enables that ``pop`` drives had -11.8 ps at
+       800 ps on the 1.1 structure even without the hold buffer, and -7.5 ps by the
+       specification's budget with the 5% derate. Before the tree the clocks are ideal,
+       so placement sees about 100 ps more.
+     - high
+     - The grade is laid out with no RTL change first and the path read after the tree
+       and after routing, where the repair rebuilt the skid logic, and the skid would
+       take a recirculating load on flip-flops clocked near the mean if it did not
+       close.
+     - Sign-off's slack at SS on the skid gates' enables, the stall report at SS and FF,
+       and the grade's run record of these paths after the tree and after routing.
+   * - G7
+     - Nothing in the flow kept hold delay off the ``dec_ready`` port net. The hold
+       repair after global routing had put the 44 ps buffer there in 1.1, and copies
+       near the pin need more hold.
+     - medium
+     - The grade's settings leave the port's net out of every hold repair, so delay goes
+       onto the branches after the port buffer.
+     - The stall report's port check: ``dec_ready`` drives exactly one port buffer and
+       no hold buffer stands on its setup paths.
+   * - G8
+     - The cells of release 1.0 grew by a factor of 1.138 from placement to routing, not
+       by a fixed 5.7 points, so a grade that started at the allowed 60% and grew as 1.0
+       did would route at 66.5%, over its own 66% bound.
+     - medium
+     - The placement start is held to 59%, which grown by the same factor routes at
+       65.4%.
+     - The floorplan check on the floorplan and on the routed DEF of the grade.
+   * - G9
+     - The grade's floorplan needs the routed 1.1 layout, so CI has to lay out release
+       1.0 and run the 1.1 ECO before it reaches the grade's global placement.
+     - low
+     - None to the plan. On this machine the 1.0 flow and the ECO take a few minutes,
+       so CI builds them first and keeps within its time.
+     - CI's grade step and its run time.

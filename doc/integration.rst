@@ -31,15 +31,53 @@ and its senders were free to drive it with any value. Every sender must drive bi
 reads the same in both releases, so the chip must know from its netlist which release
 it holds. Latency, throughput and the decision word are those of release 1.0.
 
+Release 1.2 speed grade
+-----------------------
+
+Release 1.2 is the function of release 1.1 at 800 ps on ``clk`` and 1,600 ps on
+``axi_clk`` at SS, for cores that run at 1.25 GHz. Its die, core, pins, pin order and
+ports equal those of the routed 1.1 layout, which its sign-off compares shape for shape,
+so the same place in the core floorplan and the same chip grid take it. The supply pins
+are the same six pairs of M9 straps. Its netlist is another, with 38,692 standard cells,
+and its own views must be used: a 1.1 model does not time a 1.2 block. The descriptor,
+the decision word, latency, throughput in cycles and the ``ID`` register are those of
+release 1.1, so the chip must know from its netlist which grade it holds.
+
+The grade's figures differ from those below, which are release 1.1's. Every figure here
+comes from ``make GRADE=1250 level-signoff`` on the grade's layout or the own checks that
+it runs.
+
+===================================== ====== ====== ======
+Release 1.2 (ps unless named)         SS     TT     FF
+===================================== ====== ====== ======
+setup, ``func``                       +32.2  +115.6 +161.4
+hold, ``func`` and ``shift``          +16.1  +9.4   +5.0
+setup, ``shift``                      +2,291 +2,353 +2,386
+``clk`` mean arrival                  225.2  163.0  128.4
+``axi_clk`` mean arrival              231.7  170.5  136.0
+latest clock pin, both clocks         257.7         149.7
+skew, both clocks and register files  24.6          20.5
+static drop, worst rail               1.94%
+power on the workload                        80.74 mW
+===================================== ====== ====== ======
+
+The drop is taken with 2.22 mW added to each register file's own Liberty power, the
+2 mW of the specification scaled to 1.25 GHz, which leaves 1.06% of the 3% limit to the
+chip grid at this block. The grade's 16 chains hold 498 flip-flops each, chain 15 again
+through the ``axi_clk`` lockup latch, and every chain inverts its data an even number of
+times. The grade's hand-off constraints and models count the port budgets in
+picoseconds as release 1.1 does (355, 445 and 980 ps), against the new periods.
+
 Views
 -----
 
-======= ===================== ===================== ==================== ========================
-Release Layout                Views                 Target               Read back by
-======= ===================== ===================== ==================== ========================
-1.0     ``build/final``       ``build/views``       ``make views``       ``make check-views``
-1.1     ``build/eco/final``   ``build/eco/views``   ``make eco-views``   ``make eco-check-views``
-======= ===================== ===================== ==================== ========================
+======= ============================ ============================ ============================= ======================================
+Release Layout                       Views                        Target                        Read back by
+======= ============================ ============================ ============================= ======================================
+1.0     ``build/final``              ``build/views``              ``make views``                ``make check-views``
+1.1     ``build/eco/final``          ``build/eco/views``          ``make eco-views``            ``make eco-check-views``
+1.2     ``build/grade_1250/final``   ``build/grade_1250/views``   ``make GRADE=1250 views``     ``make GRADE=1250 check-views``
+======= ============================ ============================ ============================= ======================================
 
 ============= =========================================== ==================================
 View          File                                        Made from
@@ -57,9 +95,11 @@ constraints   ``cattail_ifd_func.sdc``,                   both modes at SS on th
               ``cattail_ifd_shift.sdc``
 ============= =========================================== ==================================
 
-The GDS folders are ``build/gds`` (1.0) and ``build/eco/gds`` (1.1). The abstract and the
-four models of release 1.1 are also committed under ``views/`` by ``make views-commit``,
-and the 1.1 sign-off rebuilds and compares them.
+The GDS folders are ``build/gds`` (1.0), ``build/eco/gds`` (1.1) and
+``build/grade_1250/gds`` (1.2). The abstract and the four models of release 1.1 are also
+committed under ``views/`` by ``make views-commit``, and those of release 1.2 under
+``views/1250/`` by ``make GRADE=1250 views-commit``. Each release's sign-off rebuilds and
+compares its own.
 
 The parasitics are extracted from the routed DEF with the kit's rules by the same
 extraction that sign-off runs, and they equal sign-off's apart from the date line. The

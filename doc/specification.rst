@@ -697,11 +697,17 @@ about 70 ps, which leaves about 150 ps from the pin to the gate's enable.
    * - total to the enable of a skid clock gate
      - 150 ps
 
-The skid and the stall copies therefore stand near the east pins, so that the port net
-is short and lightly loaded. A copy's output reaches its region with a full cycle. Hold
-delay goes only on a branch that needs it (the data input of a stall copy, say), never
-between the port and its buffer. In release 1.1 a hold buffer stood there and took
-44 ps, so its worst ``dec_ready`` setup at 800 ps would be -55.8 ps.
+The figures carry the 5% derate, and the flow adds its 10 ps margin, so the budget
+holds only with the port buffer beside the pin, the skid in the east strip and the
+three gates in SLVT. The skid's logic is left to synthesis and repair, which may rebuild
+it so that ``dec_ready`` enters late. If placed and routed timing showed these enables
+short with every gate already in SLVT, the skid would load its two entries through a
+recirculating multiplexer on flip-flops clocked near the mean arrival, which takes
+``dec_ready`` off the clock-gate enables. A copy's output reaches its region with a full
+cycle. Hold delay goes only on a branch that needs it (the data input of a stall copy,
+say), never between the port and its buffer, and the flow keeps the port's own net out
+of every hold repair. In release 1.1 a hold buffer stood there and took 44 ps, so its
+worst ``dec_ready`` setup at 800 ps would be -55.8 ps.
 
 Repair after detailed routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

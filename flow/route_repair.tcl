@@ -32,7 +32,7 @@ proc margin_report {file} {
             puts $handle "  hold $line"
         }
     }
-    foreach path [find_timing_paths -scenes slow_func -path_delay max -group_path_count 20 -endpoint_path_count 1] {
+    foreach path [lrange [find_timing_paths -scenes slow_func -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] 0 19] {
         puts $handle [format "  setup %7.1f %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
     }
     close $handle

@@ -14,4 +14,6 @@ OUTLINE_DEF := $(RELEASE_BUILD)/eco/final/final.def
 ROUTE_REPAIR := 1
 SIGNOFF_CONFIG := signoff/cattail_ifd_1250.toml
 PENDING_PREFIX := cattail_ifd_1250_
+HOLD_FREE_PORTS := dec_ready
 VIEWS_COMMITTED := views/1250
+ROUTED_PICTURE_DEF := $(BUILD)/final/final.def

@@ -28,4 +28,19 @@ $(GRADE_SRC)/design.json: $(BUILD)/src.sha256
 # The grade's floorplan starts from the routed layout of release 1.1.
 $(OUTLINE_DEF):
 	$(MAKE) --no-print-directory GRADE= BUILD=$(RELEASE_BUILD) eco-route
+
+# what CI runs of the grade: its lock, design and testbench checks, then its flow through
+# global placement with the floorplan, constraints, equivalence and early checks
+.PHONY: grade-ci
+
+grade-ci: grade-src
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory ci-flow || status=1; \
+	exit $$status
 endif
+
+.PHONY: ci-grade
+
+ci-grade:
+	$(MAKE) --no-print-directory GRADE=1250 grade-ci

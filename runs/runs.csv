@@ -21,3 +21,8 @@ sign-off release 1.1 (eco-signoff --record),d717c89,sign-off,20.3,0.0,7.2,,0,136
 views read back 1.0 and 1.1,676e360,views,,,,,,,,38928,views_check.rst
 clean-checkout sign-off release 1.1 (both layouts),793a613,sign-off,20.3,0.0,7.2,,0,13698.6,60.14,38928,signoff_release_1_1.rst
 release bars 1.1,793a613,sign-off,20.3,0.0,7.2,,0,13698.6,60.14,38928,signoff_release_1_1.rst
+grade 800 ps synthesis,aa789dc,synthesis,,,,,,6609.2,,32268,grade_1250.rst
+grade 800 ps placement (no RTL change),aa789dc,detailed placement,11.4,0.0,-9.1,,,7440,56.0,33700,grade_1250.rst
+grade 800 ps route (release 1.0 hold repair; flow extraction),aa789dc,detailed route,23.4,0.0,6.0,2,0,,,39861,grade_1250.rst
+grade 800 ps route with repair after routing (flow extraction),beed0ab,route repair,25.5,0.0,5.0,1,0,6256.6,60.26,38692,grade_1250.rst
+grade 800 ps sign-off (level-signoff --record),beed0ab,sign-off,32.2,0.0,5.0,1,0,13698.6,60.26,38692,grade_1250.rst

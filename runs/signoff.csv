@@ -12,6 +12,19 @@ cattail_ifd,setup_slack_ns,0.036977
 cattail_ifd,synth_cells,30203
 cattail_ifd,timed_endpoints,41480
 cattail_ifd,wire_length_um,197574
+cattail_ifd_1250,bench_cycles_per_unit,180
+cattail_ifd_1250,cell_area_um2,6256.58
+cattail_ifd_1250,core_area_um2,13193.4
+cattail_ifd_1250,die_area_um2,13698.6
+cattail_ifd_1250,excepted_endpoints,0
+cattail_ifd_1250,exceptions,1
+cattail_ifd_1250,hold_slack_ns,0.004996
+cattail_ifd_1250,period_ns,0.8
+cattail_ifd_1250,power_mw,80.7449
+cattail_ifd_1250,setup_slack_ns,0.03222
+cattail_ifd_1250,synth_cells,32275
+cattail_ifd_1250,timed_endpoints,41565
+cattail_ifd_1250,wire_length_um,199221
 cattail_ifd_eco,bench_cycles_per_unit,180
 cattail_ifd_eco,cell_area_um2,6240.21
 cattail_ifd_eco,core_area_um2,13193.4
