@@ -133,3 +133,142 @@ after detailed routing. Release 1.0 carries 5,579 in 38,233 cells and release 1.
    * - other
      - 3
      - chains that end on a gate input in the middle of a path
+
+Sign-off of the grade
+---------------------
+
+``make GRADE=1250 level-signoff THREADS=8 SIGNOFF_ARGS=--record`` ran the whole sign-off
+into ``build/grade_1250/signoff`` (41 min, ``rtl`` 30 min of it), and then the floorplan
+and constraints checks, the own checks, the views check and the register-file pin
+reports of both modes, all of which passed. The record rows of ``runs/signoff.csv`` come
+from this run. An earlier run of the same configuration on the layout before the tools'
+source filter was restored (``runs/runs.csv``) had failed only ``rebuilt``, with no
+committed views, and ``record``, with no rows::
+
+    SIGNOFF PASS cattail_ifd_1250: 31 passed; not applicable: antenna, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack (ps)
+     - SS
+     - TT
+     - FF
+   * - setup ``func``
+     - +32.2 (lane product)
+     - +115.6 (``dec_ready`` to the skid gate)
+     - +161.4 (the same)
+   * - hold ``func`` and ``shift``
+     - +16.1 (scan link)
+     - +9.4 (scan link)
+     - +5.0 (scan link)
+   * - setup ``shift``
+     - +2,291.5
+     - +2,353.0
+     - +2,385.7
+
+At SS the worst ``func`` setup path runs from ``u_vpass.bcast_coef_vlane_q[138]`` to
+``u_vpass.g_type[2].g_lane[0].g_tap[5].g_product.product_q[17]``, and every worst hold
+path ends on a scan input. The outputs have +114.9 ps of setup at SS (``rst_q`` to
+``dec_valid``), so the 445 ps output budget is not what binds either.
+
+The frozen comparison with the routed 1.1 DEF found 0 changes in ports, pins, pin order
+and outline. The die goals read 133.16 x 102.87 um (13,699 um2, at most 13,700). Every
+planted fault failed the testbench on its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - ``stall_plane_read``
+     - ``+test=backpressure +seed=4``, unit 0, cycle 596
+   * - ``stall_src_read``
+     - ``+test=backpressure +seed=4``, unit 3, cycle 1,946
+   * - ``stall_row_gate``
+     - ``+test=backpressure +seed=4``, unit 26, cycle 8,063
+   * - ``bcast_coef_h_late``
+     - ``+test=workload``, unit 0, cycle 395
+   * - ``reset_desc_gate``
+     - ``+test=core_reset``, unit 72, cycle 9,345
+   * - ``same_filter_ignored``
+     - ``+test=workload``, unit 4, cycle 1,115
+   * - ``same_filter_late``
+     - ``+test=workload``, unit 4, cycle 1,115
+   * - ``same_filter_tie``
+     - ``+test=extremes``, unit 312, cycle 56,555
+
+The locked testbench passed all twelve runs on the grade's RTL at 800 and 1,600 ps, with
+100% of lines and 99.3% of branches (the skid's second entry, line 59, as in 1.1) and
+30 of 30 and 20 of 20 mutants caught. ``equiv`` proved all 7,968 registers of the routed
+netlist against the synthesized one. ``rtl`` proved 7,321 of 8,050 register next states
+against the RTL and left the other 729 to 64 random runs of 20,000 cycles, which found no
+difference.
+
+Throughput, power and drop
+--------------------------
+
+The workload run gave 180 cycles per unit (minimum and maximum 180), 144 ns a unit at
+800 ps, which is 6.94 million units a second. Power on the workload at TT is 80.74 mW,
+against 72.82 mW for release 1.1: 57.90 mW internal, 6.34 mW switching and 0.96 mW
+leakage, with 63.55 mW in the register files, of which 15.5 mW is the 2.22 mW added to
+each. The static drop is 1.94% on each rail (13.6 mV), at a clock buffer for ``VDD`` and
+at ``u_src_store.u_src_mem1`` for ``VSS``.
+
+Stall and broadcast slack
+-------------------------
+
+The own check ``stall-slack`` on the routed layout with OpenROAD's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - ``stall``
+     - 11
+     - +169.4
+     - +91.6
+     - +294.5
+     - +15.1
+   * - ``bcast_coef``
+     - 390
+     - +32.2
+     - +28.6
+     - +342.3
+     - +5.2
+   * - ``bcast_lambda``
+     - 12
+     - +81.2
+     - +102.5
+     - +404.1
+     - +46.9
+   * - ``bcast_step``
+     - 51
+     - +74.8
+     - +41.5
+     - +397.9
+     - +15.4
+   * - ``bcast_plane``
+     - 128
+     - +36.1
+     - +50.6
+     - +364.1
+     - +11.7
+
+Every endpoint that the groups reach is constrained, and no exception lies on their
+paths. ``dec_ready`` drives its port buffer (``BUFx6f``) alone, and none of its 16 setup
+endpoints has a hold buffer on its path. The same port check run on the 1.1 layout
+failed, as it must, on the buffer between the port and its port buffer.
+
+What was not run
+----------------
+
+The grade's release bars and the clean-checkout sign-off of all three layouts are in
+``runs/signoff_release_1_2.rst``. The views were read back as the integrator would, and
+not simulated. The register files have typical views only, so every figure through a
+macro pin is an estimate.

@@ -24,5 +24,6 @@ release bars 1.1,793a613,sign-off,20.3,0.0,7.2,,0,13698.6,60.14,38928,signoff_re
 grade 800 ps synthesis,aa789dc,synthesis,,,,,,6609.2,,32268,grade_1250.rst
 grade 800 ps placement (no RTL change),aa789dc,detailed placement,11.4,0.0,-9.1,,,7440,56.0,33700,grade_1250.rst
 grade 800 ps route (release 1.0 hold repair; flow extraction),aa789dc,detailed route,23.4,0.0,6.0,2,0,,,39861,grade_1250.rst
+grade 800 ps first sign-off (failed rebuilt and record only),aa789dc,sign-off,27.8,0.0,5.1,,0,13698.6,,38469,grade_1250.rst
 grade 800 ps route with repair after routing (flow extraction),beed0ab,route repair,25.5,0.0,5.0,1,0,6256.6,60.26,38692,grade_1250.rst
 grade 800 ps sign-off (level-signoff --record),beed0ab,sign-off,32.2,0.0,5.0,1,0,13698.6,60.26,38692,grade_1250.rst
