@@ -268,7 +268,7 @@ failed, as it must, on the buffer between the port and its port buffer.
 What was not run
 ----------------
 
-The grade's release bars and the clean-checkout sign-off of all three layouts are in
-``runs/signoff_release_1_2.rst``. The views were read back as the integrator would, and
+The grade's release bars and the clean-checkout sign-off of all three layouts are
+recorded in ``runs/signoff_release_1_2.rst``. The views were read back as the integrator would, and
 not simulated. The register files have typical views only, so every figure through a
 macro pin is an estimate.

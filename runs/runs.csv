@@ -27,3 +27,5 @@ grade 800 ps route (release 1.0 hold repair; flow extraction),aa789dc,detailed r
 grade 800 ps first sign-off (failed rebuilt and record only),aa789dc,sign-off,27.8,0.0,5.1,,0,13698.6,,38469,grade_1250.rst
 grade 800 ps route with repair after routing (flow extraction),beed0ab,route repair,25.5,0.0,5.0,1,0,6256.6,60.26,38692,grade_1250.rst
 grade 800 ps sign-off (level-signoff --record),beed0ab,sign-off,32.2,0.0,5.0,1,0,13698.6,60.26,38692,grade_1250.rst
+clean-checkout sign-off release 1.2 (three layouts),c78c9ba,sign-off,32.2,0.0,5.0,,0,13698.6,60.26,38692,signoff_release_1_2.rst
+release bars 1.2,c78c9ba,sign-off,32.2,0.0,5.0,,0,13698.6,60.26,38692,signoff_release_1_2.rst
