@@ -31,6 +31,9 @@ with ``release`` true and nothing left out::
 
     SIGNOFF PASS cattail_ifd_1250: 32 passed; not applicable: antenna, levels
 
+The same release run on the clean clone's build, after its ``make signoff``
+(``--out build/signoff_release_1250 -j 8``), ended with the same line in 1,939 s, exit 0.
+
 Figures of the three layouts from the clean run:
 
 .. list-table::
