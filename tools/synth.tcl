@@ -55,6 +55,25 @@ close $handle
 foreach folder $includes {
     read_rtl -include $folder
 }
+
+# The testbench and sign-off elaborate the top with its default COLUMNS, so a netlist
+# built with another value would be checked against a different design. Stop on that.
+set defaults {}
+foreach file $sources {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {[regexp {module\s+cattail_ifd\s*#\s*\(\s*parameter\s+(?:int\s+)?COLUMNS\s*=\s*(\d+)} $text -> default]} {
+        lappend defaults $default
+    }
+}
+if {[llength $defaults] != 1} {
+    error "synthesis: no single COLUMNS default found for cattail_ifd ([llength $defaults] found)"
+}
+if {[lindex $defaults 0] != $columns} {
+    error "synthesis: COLUMNS=$columns differs from the RTL default COLUMNS=[lindex $defaults 0]"
+}
+puts "COLUMNS $columns, equal to the RTL default"
 read_rtl -top cattail_ifd -parameter COLUMNS=$columns {*}$sources
 
 puts "constraints: $sdc"
