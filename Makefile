@@ -5,9 +5,10 @@ THREADS ?= 8
 COLUMNS ?= 2
 BUILD ?= build
 
-# The level that a call builds and checks: release 1.0 by default, or with GRADE=1250
-# the speed grade of release 1.2, whose file sets its own constraints, sources,
-# settings and build folder for every stage, check and view.
+# The level that a call builds and checks: release 1.0 by default, with GRADE=1250 the
+# speed grade of release 1.2, or with GRADE=c1 the derivative of release 1.3 at one column
+# per pass. A level's file sets its own constraints, sources, C, settings and build
+# folder for every stage, check and view.
 RELEASE_BUILD := $(BUILD)
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
@@ -90,7 +91,7 @@ PLACED ?= $(BUILD)/place/place.def
 
 check-floorplan: $(BUILD)/floorplan/floorplan.def $(PLACED)
 	python3 scripts/check_floorplan.py $(BUILD)/floorplan/floorplan.def $(PLACED) $(LEF_FILES)
-	$(if $(GRADE),python3 scripts/compare_constraints.py constraints/func.sdc $(SDC_FUNC) constraints/shift.sdc $(SDC_SHIFT))
+	$(if $(filter-out constraints/func.sdc,$(SDC_FUNC)),python3 scripts/compare_constraints.py constraints/func.sdc $(SDC_FUNC) constraints/shift.sdc $(SDC_SHIFT))
 
 # equivalence of the stitched netlist with the RTL, scan_en held at 0
 EQUIVALENCE := $(BUILD)/equivalence
@@ -124,13 +125,14 @@ picture: doc/layout_placed.png
 doc/layout_placed.png: $(BUILD)/place/place.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
-picture-routed: doc/layout.png
-
-# the routed layout of the current release, the speed grade of release 1.2, drawn with
-# GRADE=1250
+# the routed layout of a level: release 1.2 in doc/layout.png with GRADE=1250, the
+# derivative in its own picture with GRADE=c1
 ROUTED_PICTURE_DEF ?= $(BUILD)/eco/final/final.def
+ROUTED_PICTURE ?= doc/layout.png
 
-doc/layout.png: $(ROUTED_PICTURE_DEF) flow/picture.tcl
+picture-routed: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(ROUTED_PICTURE_DEF) flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 # what CI runs: the flow through global placement, then its checks, equivalence and the
@@ -153,9 +155,9 @@ include scripts/checks.mk
 
 # what CI runs on every landing: the lock, the design and the testbench with its coverage
 # and mutants, then the flow through global placement with its checks, and the same of
-# the release 1.1 ECO and the speed grade
+# the release 1.1 ECO, the speed grade and the derivative
 CI_SIGNOFF_OUT ?= $(BUILD)/signoff_ci
-CI_STEPS := ci-signoff ci-flow ci-eco ci-grade
+CI_STEPS := ci-signoff ci-flow ci-eco ci-grade ci-c1
 
 .PHONY: ci ci-signoff
 
@@ -266,18 +268,20 @@ level-signoff: gds views
 	done; \
 	exit $$status
 
-# The routed layouts of releases 1.0 and 1.1 stay byte for byte as released.
+# The routed layouts of releases 1.0, 1.1 and 1.2 stay byte for byte as released.
 released-layouts: $(RELEASE_BUILD)/final/final.def $(RELEASE_BUILD)/eco/final/final.def
+	$(MAKE) --no-print-directory GRADE=1250 route
 	cd $(RELEASE_BUILD) && sha256sum --check $(CURDIR)/runs/released_layouts.sha256
 
-# the whole sign-off from a clean checkout: release 1.0, its ECO of release 1.1, and the
-# speed grade of release 1.2, each with its own checks
+# the whole sign-off from a clean checkout: release 1.0, its ECO of release 1.1, the
+# speed grade of release 1.2 and the derivative of release 1.3, each with its own checks
 signoff: gds views eco-gds eco-views
 	status=0; \
 	$(MAKE) --no-print-directory released-layouts || status=1; \
 	$(MAKE) --no-print-directory level-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory GRADE=1250 level-signoff || status=1; \
+	$(MAKE) --no-print-directory GRADE=c1 level-signoff || status=1; \
 	exit $$status
 include eco/eco.mk
 include grade/rules.mk

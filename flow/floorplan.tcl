@@ -103,12 +103,10 @@ proc floorplan {core_width core_height} {
     place_macros $core_width $core_height
 }
 
-proc place_macros {core_width core_height} {
+# x of each stack column by the west-to-east rule, for a core of the given size
+proc stack_columns {core_width core_height} {
     global core_margin stacks input_strip macro_grid horizontal_pass_share lane_array_share
-    global macro_halo row_end_rule placed_stacks
-    foreach inst [concat {*}[dict values $stacks]] {
-        $inst setPlacementStatus UNPLACED
-    }
+    global macro_halo row_end_rule
     set limit [expr {$core_height - 2 * $macro_halo}]
     set reference [split_stack [dict get $stacks reference] $limit]
     set plane [dict get $stacks plane]
@@ -124,13 +122,22 @@ proc place_macros {core_width core_height} {
     set lane_array [expr {max($channel, $lane_array_share * $logic_width)}]
     set x_plane [snap_up [expr {$x_reference + $reference_width + $horizontal_pass}] 0.054]
     set x_source [snap_up [expr {$x_plane + [stack_width $plane] + $lane_array}] 0.054]
-    set placed_stacks {}
+    set columns {}
     set x $x_reference
     foreach column $reference {
-        lappend placed_stacks $column $x
+        lappend columns $column $x
         set x [snap_up [expr {$x + [stack_width $column] + $channel}] 0.054]
     }
-    lappend placed_stacks $plane $x_plane $source $x_source
+    lappend columns $plane $x_plane $source $x_source
+    return $columns
+}
+
+proc place_macros {core_width core_height} {
+    global core_margin stacks macro_grid placed_stacks
+    foreach inst [concat {*}[dict values $stacks]] {
+        $inst setPlacementStatus UNPLACED
+    }
+    set placed_stacks [stack_columns $core_width $core_height]
     foreach {stack x} $placed_stacks {
         set y [snap [expr {$core_margin + ($core_height - [stack_height $stack]) / 2}] $macro_grid]
         place_stack $stack $x $y
@@ -298,8 +305,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 set x_source [expr {[[[lindex [dict get $stacks source] 0] getBBox] xMin] / double($dbu)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
-# An earlier layout gives the pins where it gives the outline.
-if {$outline_def eq ""} {
+# An earlier layout gives the pins where it gives the outline. A new outline either takes
+# the pin order of an earlier abstract along each edge, or lets the pin placer choose.
+if {$outline_def eq "" && [info exists pin_order_lef]} {
+    source [file dirname [info script]]/pin_order.tcl
+} elseif {$outline_def eq ""} {
     set_io_pin_constraint -pin_names $west_pins -region left:*
     set_io_pin_constraint -pin_names $east_pins -region right:*
     set_io_pin_constraint -pin_names $axi_pins -region bottom:[format %.3f $x_source]-[format %.3f [expr {$die_width - 2}]]

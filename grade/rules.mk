@@ -1,4 +1,4 @@
-# rules of a speed grade, active with GRADE set
+# rules of a level derived from release 1.1, active with GRADE set
 
 ifneq ($(GRADE),)
 .PHONY: grade-src
@@ -26,10 +26,12 @@ $(GRADE_SRC)/design.json: $(BUILD)/src.sha256
 	grep -q '"$(SDC_FUNC)"' $(GRADE_SRC)/design.json
 
 # The grade's floorplan starts from the routed layout of release 1.1.
+ifneq ($(OUTLINE_DEF),)
 $(OUTLINE_DEF):
 	$(MAKE) --no-print-directory GRADE= BUILD=$(RELEASE_BUILD) eco-route
+endif
 
-# what CI runs of the grade: its lock, design and testbench checks, then its flow through
+# what CI runs of a derived level: its lock, design and testbench checks, then its flow through
 # global placement with the floorplan, constraints, equivalence and early checks
 .PHONY: grade-ci
 
@@ -40,7 +42,10 @@ grade-ci: grade-src
 	exit $$status
 endif
 
-.PHONY: ci-grade
+.PHONY: ci-grade ci-c1
 
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=1250 grade-ci
+
+ci-c1:
+	$(MAKE) --no-print-directory GRADE=c1 grade-ci

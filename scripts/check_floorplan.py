@@ -233,6 +233,48 @@ def main():
             wrong.append(name)
     check(not wrong, f"{len(placed.pins) - len(wrong)} of {len(placed.pins)} pins on their edge" + (f" (first wrong: {wrong[0]})" if wrong else ""))
 
+    # pin order along each edge, against an earlier abstract where the settings name one
+    if "pin_order_lef" in settings:
+        reference = Path(__file__).resolve().parent.parent / settings["pin_order_lef"]
+        text = reference.read_text()
+        size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M)
+        old_width, old_height = float(size.group(1)), float(size.group(2))
+        old_edges, new_edges = defaultdict(list), defaultdict(list)
+        for name, body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1", text, re.S | re.M):
+            if re.search(r"USE (POWER|GROUND)", body):
+                continue
+            x0, y0, x1, y1 = (float(v) for v in re.search(r"RECT\s+(\S+) (\S+) (\S+) (\S+)", body).groups())
+            if x0 < 0.001:
+                old_edges["west"].append(((y0 + y1) / 2, name))
+            elif x1 > old_width - 0.001:
+                old_edges["east"].append(((y0 + y1) / 2, name))
+            elif y0 < 0.001:
+                old_edges["south"].append(((x0 + x1) / 2, name))
+            else:
+                old_edges["inside"].append((0, name))
+        for name, (layer, place) in placed.pins.items():
+            if place is None:
+                continue
+            x, y = place
+            if abs(x - die_x0) < 0.5:
+                new_edges["west"].append((y, name))
+            elif abs(x - die_x1) < 0.5:
+                new_edges["east"].append((y, name))
+            elif abs(y - die_y0) < 0.5:
+                new_edges["south"].append((x, name))
+            else:
+                new_edges["inside"].append((0, name))
+        for edge in ("west", "east", "south", "inside"):
+            old_order = [name for _, name in sorted(old_edges[edge])]
+            new_order = [name for _, name in sorted(new_edges[edge])]
+            first = next((f"{a} where {reference.name} has {b}" for a, b in zip(new_order, old_order) if a != b), "")
+            if not first and len(old_order) != len(new_order):
+                first = f"{len(new_order)} pins against {len(old_order)}"
+            if edge == "inside":
+                check(not new_order and not old_order, f"no pin off the die edge ({len(new_order)} here, {len(old_order)} in {reference.name})")
+                continue
+            check(not first, f"{len(new_order)} pins on the {edge} edge in the order of {reference.name}" + (f" (first difference: {first})" if first else ""))
+
     # routing layers
     top = int(settings["top_signal_layer"].lstrip("M"))
     signal_top = int(settings["signal_layers"].split("-")[1].lstrip("M"))

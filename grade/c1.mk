@@ -1,0 +1,21 @@
+# release 1.3: the release 1.1 function at one column per pass, at the clocks of release
+# 1.0, in an outline that its own synthesis sets
+
+override BUILD := $(RELEASE_BUILD)/grade_c1
+override COLUMNS := 1
+GRADE_SRC := $(BUILD)/src
+GRADE_PATCHES := eco/rtl.patch eco/tb.patch grade/c1/rtl.patch
+GRADE_PERIODS :=
+
+RTL_LIST := $(GRADE_SRC)/rtl/files.f
+RTL_FILES := $(GRADE_SRC)/rtl/files.f $(GRADE_SRC)/rtl/*.sv
+SOURCES := $(GRADE_SRC)/design.json
+FLOW_SETTINGS := flow/settings_c1.tcl
+ROUTE_REPAIR := 1
+SIGNOFF_CONFIG := signoff/cattail_ifd_c1.toml
+PENDING_PREFIX := cattail_ifd_c1_
+HOLD_FREE_PORTS := dec_ready
+VIEW_CELL := cattail_ifd_c1
+VIEWS_COMMITTED := views/c1
+ROUTED_PICTURE_DEF := $(BUILD)/final/final.def
+ROUTED_PICTURE := doc/layout_c1.png
