@@ -7,6 +7,7 @@ set layout $::env(VIEW_LAYOUT)
 set views $::env(VIEW_DIR)
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
+set cell $::env(VIEW_CELL)
 set name [string tolower $corner]
 set spef $views/cattail_ifd_$name.spef
 file mkdir $views
@@ -33,14 +34,31 @@ strict_queries
 read_sdc $views/${mode}_model_$name.sdc
 read_spef $spef
 
-set library $views/cattail_ifd_${mode}_$name.lib
-write_timing_model -library_name cattail_ifd_${mode}_$name $library
+set library $views/${cell}_${mode}_$name.lib
+write_timing_model -library_name ${cell}_${mode}_$name -cell_name $cell $library
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+proc rename_cell {file names} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set handle [open $file w]
+    puts -nonewline $handle [string map $names $text]
+    close $handle
+}
+
+# The layout keeps the name of the RTL, so the abstract and the netlist are renamed
+# where the hand-off name differs.
 if {$mode eq "func" && $corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $views/cattail_ifd.lef
-    write_verilog $views/cattail_ifd.v
+    write_abstract_lef -bloat_occupied_layers $views/$cell.lef
+    write_verilog $views/$cell.v
+    set design [[ord::get_db_block] getName]
+    if {$cell ne $design} {
+        rename_cell $views/$cell.lef [list "MACRO $design\n" "MACRO $cell\n" \
+            "FOREIGN $design " "FOREIGN $cell " "END $design\n" "END $cell\n"]
+        rename_cell $views/$cell.v [list "module $design " "module $cell "]
+    }
 }
 
 # The committed copies of the abstract and the models are compared with a rebuild, so
@@ -65,5 +83,5 @@ proc prepend_line {file line} {
 
 prepend_line $library "/* $origin */"
 if {$mode eq "func" && $corner eq "SS"} {
-    prepend_line $views/cattail_ifd.lef "# $origin"
+    prepend_line $views/$cell.lef "# $origin"
 }

@@ -3,6 +3,7 @@ source [file dirname [info script]]/scenes.tcl
 
 set views $::env(VIEW_DIR)
 set mode $::env(VIEW_MODE)
+set cell $::env(VIEW_CELL)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -22,7 +23,7 @@ read_spef $views/cattail_ifd_ss.spef
 set ::clock_tree_built 1
 strict_queries
 read_sdc [mode_constraints $mode]
-set file $views/cattail_ifd_$mode.sdc
+set file $views/${cell}_$mode.sdc
 write_sdc -no_timestamp $file
 
 # The writer lists the register files' derates in an order that changes from run to
@@ -30,6 +31,14 @@ write_sdc -no_timestamp $file
 set handle [open $file]
 set lines [split [read $handle] \n]
 close $handle
+
+# The layout keeps the name of the RTL, so the design is renamed where the hand-off
+# name differs.
+set design [[ord::get_db_block] getName]
+if {$cell ne $design} {
+    lset lines [lsearch -exact $lines "current_design $design"] "current_design $cell"
+}
+
 set positions [lsearch -all -glob $lines {set_timing_derate *get_lib_cells*}]
 set derates [lsort [lmap position $positions {lindex $lines $position}]]
 foreach position $positions line $derates {

@@ -109,6 +109,16 @@ def die_size(def_path, failures):
     return (die[2] - die[0]) / units, (die[3] - die[1]) / units
 
 
+def design_name(def_path, failures):
+    with open(def_path) as handle:
+        for line in handle:
+            match = re.match(r"DESIGN (\S+) ;", line)
+            if match:
+                return match.group(1)
+    failures.add(f"def: no design name in {def_path}")
+    return None
+
+
 # port bits and directions of the first module
 def netlist_ports(path):
     ports = {}
@@ -221,6 +231,136 @@ def check_pins(args, failures, report):
                 failures.add(f"ports {kind} {label}: {len(names)} ({', '.join(names[:5])})")
     report.append(f"signal pins {len(signal_pins)}; netlist ports {len(ports)}; "
                   + "; ".join(f"{label} pins {len(pins)}" for label, pins in views[1:]))
+
+
+# the names that the lines of a view give, where they match the pattern
+def declared_names(path, pattern, lines=None):
+    names = []
+    with open(path) as handle:
+        for line in itertools.islice(handle, lines):
+            match = re.match(pattern, line)
+            if match:
+                names.append(match.group(1))
+    return names
+
+
+# Every view must name the cell under its hand-off name. Where that differs from the
+# layout's, no view may name the layout's cell anywhere.
+def check_names(args, failures, report):
+    report.append("")
+    cell, design = args.cell, args.design
+    expected = [
+        (args.lef, "MACRO", r"MACRO (\S+)$", cell),
+        (args.lef, "FOREIGN", r"\s+FOREIGN (\S+) ", cell),
+        (args.lef, "END", r"END (?!(?:LIBRARY|UNITS|PROPERTYDEFINITIONS)$)(\S+)$", cell),
+        (args.netlist, "module", r"module (\S+) ", cell),
+    ]
+    for path in args.liberty:
+        expected.append((path, "library", r"library \(\"?([^\")]+)\"?\)", Path(path).stem))
+        expected.append((path, "cell", r"\s*cell \(\"?([^\")]+)\"?\)", cell))
+    for path in args.constraints:
+        expected.append((path, "current_design", r"current_design (\S+)$", cell))
+    for path in args.spef:
+        expected.append((path, "*DESIGN", r'\*DESIGN "([^"]*)"', cell))
+    for path, keyword, pattern, name in expected:
+        found = declared_names(path, pattern, 20 if path in args.spef else None)
+        if found != [name]:
+            failures.add(f"names: {Path(path).name} gives {keyword} {', '.join(found) or 'nowhere'}, expected {name}")
+
+    views = sorted({path for path, *_ in expected})
+    for path in views:
+        if Path(path).stem != cell and not Path(path).stem.startswith(cell + "_"):
+            failures.add(f"names: the file name {Path(path).name} does not begin with {cell}")
+    if design is None or cell == design:
+        report.append(f"names: {len(views)} views name the cell {cell}")
+        return
+    layout_name = re.compile(rf"(?<![\w$]){re.escape(design)}(?![\w$])")
+    for path in views:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                if layout_name.search(line):
+                    failures.add(f"names: {Path(path).name} line {number} names the layout's cell {design}: "
+                                 f"{line.strip()[:60]}")
+                    break
+    report.append(f"names: {len(views)} views name the cell {cell} and none the layout's cell {design}")
+
+
+# The hand-off netlist is the layout's own, written again; only the module may differ.
+def check_netlist(args, failures, report):
+    rename = (f"module {args.design} ", f"module {args.cell} ")
+    with open(args.netlist) as ours, open(args.layout_netlist) as theirs:
+        number = 0
+        for number, (line, other) in enumerate(itertools.zip_longest(ours, theirs), 1):
+            if line == other or (line and other and other.startswith(rename[0])
+                                 and line == other.replace(*rename, 1)):
+                continue
+            failures.add(f"netlist: {args.netlist} differs from {args.layout_netlist} at line {number}: "
+                         f"{(line or 'end of file').strip()[:60]} | {(other or 'end of file').strip()[:60]}")
+            return
+    report.append(f"netlist: {args.netlist} equals {args.layout_netlist}"
+                  f"{'' if args.cell == args.design else ' but the module name'}, {number} lines")
+
+
+def layout_shapes(layout):
+    return sum(cell.shapes(layer).size() for cell in layout.each_cell() for layer in layout.layer_indexes())
+
+
+# The hand-off GDS of a renamed cell must equal the signed-off GDS once its top cell
+# takes the same name.
+def check_gds(args, failures, report):
+    if args.cell == args.design:
+        return
+    if not args.gds or not args.signoff_gds:
+        failures.add(f"gds: the cell is renamed {args.cell}, but no hand-off and sign-off GDS were given")
+        return
+    try:
+        import klayout.db as db
+    except ImportError as error:
+        failures.add(f"gds: {error}")
+        return
+    handoff, signoff = db.Layout(), db.Layout()
+    handoff.read(args.gds)
+    signoff.read(args.signoff_gds)
+    handoff_tops = [top.name for top in handoff.top_cells()]
+    signoff_tops = [top.name for top in signoff.top_cells()]
+    if handoff_tops != [args.cell]:
+        failures.add(f"gds: {args.gds} has the top cells {', '.join(handoff_tops)}, expected {args.cell}")
+    if signoff_tops != [args.design]:
+        failures.add(f"gds: {args.signoff_gds} has the top cells {', '.join(signoff_tops)}, expected {args.design}")
+        return
+    if handoff.cell(args.design) is not None:
+        failures.add(f"gds: {args.gds} holds a cell {args.design}")
+    signoff.top_cell().name = args.cell
+
+    diff = db.LayoutDiff()
+    place = {}
+    differences = []
+
+    def begin_cell(cell_a, cell_b):
+        place["cell"] = (cell_a or cell_b).name
+
+    def begin_layer(info, index_a, index_b):
+        place["layer"] = f"{info.layer}/{info.datatype}"
+
+    def note(kind):
+        return lambda: differences.append(f"{kind} in {place.get('cell')} on {place.get('layer')}")
+
+    diff.on_begin_cell = begin_cell
+    diff.on_begin_layer = begin_layer
+    for kind in ("polygon", "box", "path", "text", "edge"):
+        setattr(diff, f"on_begin_{kind}_differences", note(f"{kind}s differ"))
+    diff.on_begin_inst_differences = lambda: differences.append(f"instances differ in {place.get('cell')}")
+    diff.on_cell_in_a_only = lambda cell: differences.append(f"cell {cell.name} only in the sign-off GDS")
+    diff.on_cell_in_b_only = lambda cell: differences.append(f"cell {cell.name} only in the hand-off GDS")
+    same = diff.compare(signoff, handoff, 0)
+    counts = (f"{handoff.cells()} cells and {layout_shapes(handoff)} shapes in the hand-off, "
+              f"{signoff.cells()} and {layout_shapes(signoff)} in the sign-off GDS")
+    if not same:
+        failures.add(f"gds: {args.gds} differs from {args.signoff_gds} beyond the top cell's name: "
+                     + ("; ".join(differences[:5]) or "no detail") + f"; {counts}")
+        return
+    report.append(f"gds: {args.gds} equals {args.signoff_gds} but the top cell's name "
+                  f"({args.design} renamed {args.cell}), {counts}")
 
 
 def read_instances(path):
@@ -429,11 +569,14 @@ def check_parasitics(args, failures, report):
                         continue
                     if line and other and line.startswith("*DATE ") and other.startswith("*DATE "):
                         continue
+                    if line == f'*DESIGN "{args.cell}"\n' and other == f'*DESIGN "{args.design}"\n':
+                        continue
                     failures.add(f"parasitics: {ours} differs from {theirs} at line {number}: "
                                  f"{(line or 'end of file').strip()[:60]} | {(other or 'end of file').strip()[:60]}")
                     break
                 else:
-                    report.append(f"parasitics: {ours} equals {theirs} but the date, {number} lines")
+                    report.append(f"parasitics: {ours} equals {theirs} but the date"
+                                  f"{'' if args.cell == args.design else ' and the design name'}, {number} lines")
         except OSError as error:
             failures.add(f"parasitics: {error}")
 
@@ -454,7 +597,7 @@ def reference_pins(path):
 def check_constraints(args, failures, report):
     report.append("")
     for path in args.constraints:
-        match = re.search(r"cattail_ifd_(\w+)\.sdc$", path)
+        match = re.search(rf"{re.escape(args.cell)}_(\w+)\.sdc$", path)
         if not match:
             failures.add(f"constraints: no mode in the name {path}")
             continue
@@ -479,19 +622,22 @@ def check_constraints(args, failures, report):
 
 def write_top(args):
     ports = []
+    module = None
     with open(args.netlist) as handle:
         for line in handle:
             match = re.match(r"\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*(\w+)\s*;", line)
+            if module is None:
+                module = re.match(r"module (\S+) ", line)
             if match:
                 ports.append(match.groups())
             elif ports and re.match(r"\s*wire\b", line):
                 break
-    if not ports:
-        sys.exit(f"FAIL check-views: no ports in {args.netlist}")
+    if not ports or not module:
+        sys.exit(f"FAIL check-views: no module or no ports in {args.netlist}")
     lines = [f"module chip_top ({', '.join(name for _, _, name in ports)});"]
     lines += [f"  {direction} {width + ' ' if width else ''}{name};" for direction, width, name in ports]
     lines.append("")
-    lines.append("  cattail_ifd u_ifd (")
+    lines.append(f"  {module.group(1)} u_ifd (")
     lines.append(",\n".join(f"    .{name}({name})" for _, _, name in ports))
     lines.append("  );")
     lines.append("endmodule")
@@ -505,15 +651,19 @@ def main():
     top.add_argument("netlist")
     top.add_argument("output")
     report = commands.add_parser("report")
+    report.add_argument("--cell", required=True)
     report.add_argument("--lef", required=True)
     report.add_argument("--def", dest="def_file", required=True)
     report.add_argument("--netlist", required=True)
+    report.add_argument("--layout-netlist", required=True)
     report.add_argument("--synth-netlist", required=True)
     report.add_argument("--signoff", required=True)
     report.add_argument("--liberty", nargs="+", required=True)
     report.add_argument("--constraints", nargs="+", required=True)
     report.add_argument("--spef", nargs="+", required=True)
     report.add_argument("--signoff-spef", nargs="+", required=True)
+    report.add_argument("--gds")
+    report.add_argument("--signoff-gds")
     report.add_argument("--dir", required=True)
     args = parser.parse_args()
 
@@ -523,10 +673,18 @@ def main():
 
     failures = Failures()
     lines = []
-    for step in (check_pins, check_cells, check_parasitics, check_ports, check_constraints):
+    try:
+        args.design = design_name(args.def_file, failures)
+    except OSError as error:
+        failures.add(f"def: {error}")
+        args.design = None
+    steps = [check_pins, check_cells, check_parasitics, check_ports, check_constraints]
+    if args.design:
+        steps += [check_names, check_netlist, check_gds]
+    for step in steps:
         try:
             step(args, failures, lines)
-        except (OSError, KeyError, ValueError) as error:
+        except (OSError, KeyError, ValueError, RuntimeError) as error:
             failures.add(f"{step.__name__}: {error!r}")
     lines.append("")
     lines += [f"FAIL {failure}" for failure in failures]

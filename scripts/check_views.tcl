@@ -4,6 +4,7 @@ set out_dir $::env(VIEW_CHECK_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set mode $::env(VIEW_MODE)
+set cell $::env(VIEW_CELL)
 set session ${mode}_$corner
 
 # worst setup and hold slack of every signal port but the clocks, and the cell at the
@@ -132,7 +133,7 @@ if {$role eq "block"} {
 
     # the model and the library of the driving cell
     read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_2*.lib*]] 0]
-    read_liberty $::env(VIEW_DIR)/cattail_ifd_${mode}_$name.lib
+    read_liberty $::env(VIEW_DIR)/${cell}_${mode}_$name.lib
     read_verilog $out_dir/chip_top.v
     link_design chip_top
 
@@ -151,7 +152,7 @@ if {$role eq "block"} {
 
     # the block's hand-off constraints at the top: reference pins and the lines that
     # name the block's own design or cells stay out
-    set handle [open $::env(VIEW_DIR)/cattail_ifd_$mode.sdc]
+    set handle [open $::env(VIEW_DIR)/${cell}_$mode.sdc]
     set text [read $handle]
     close $handle
     set shifted 0
