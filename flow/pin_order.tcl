@@ -1,8 +1,9 @@
 # Pins of a new outline in the order of an earlier abstract along each edge. Each group
 # keeps its place within its region: the west and east edges, and on the south edge the
-# clocks, resets and scan west of the source stack and the AXI port east of it. A pin's
-# position is mapped from the region of the earlier outline onto the same region of this
-# one, so that the groups spread over the new edges as they did over the old.
+# core clock, core reset and scan west of the source stack and the AXI4-Lite port with
+# its clock and reset east of it. A pin's position is mapped from the region of the
+# earlier outline onto the same region of this one, so that the groups spread over the
+# new edges as they did over the old.
 
 # pins of the earlier abstract
 set handle [open [file join $::env(PROJECT_DIR) $pin_order_lef]]
@@ -21,10 +22,12 @@ foreach {- name body} [regexp -all -inline {\n\s*PIN (\S+)\n(.*?)\n\s*END \1} $t
 }
 puts "pin order from $pin_order_lef: [dict size $old_pins] signal pins on a $old_die_width x $old_die_height um die"
 
-# The earlier outline's source stack stands where the same rule puts it in that core.
-set old_core_width [expr {$old_die_width - 2 * $core_margin}]
-set old_core_height [expr {$old_die_height - 2 * $core_margin}]
-set old_x_source [lindex [stack_columns $old_core_width $old_core_height] end]
+# On the south edge of the earlier outline the AXI4-Lite pins begin at its source stack,
+# so their west end splits the two groups there.
+set old_x_source [tcl::mathfunc::min {*}[lmap name $axi_pins {
+    if {![dict exists $old_pins $name]} { error "port $name has no pin in $pin_order_lef" }
+    lindex [dict get $old_pins $name] 0
+}]]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
 # group layer index old_low old_high new_low new_high
