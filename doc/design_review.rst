@@ -8,7 +8,12 @@ release 1.1 and its ECO plan were reviewed in the same way, against the requirem
 the specification and the plan alone, and gave R14 to R18. The plan of the release 1.2
 speed grade was reviewed twice: once in its request, which gave G1 to G5, and once as
 written in the specification, by a reviewer who read only the requirements, the
-specification, the grade's limits and its constraints, which gave G6 to G9.
+specification, the grade's limits and its constraints, which gave G6 to G9. The plan of
+the release 1.3 derivative at one column per pass was also reviewed twice: in its request,
+which gave D1 to D4, and as written in the specification, by a reviewer who read the
+requirements, the plan, the specification, the derivative's limits and the released
+sources, which gave D5 to D9. That second review was made after the first layout of the
+derivative had been routed, and its fix to the floorplan (D5) went into the second.
 
 .. list-table::
    :header-rows: 1
@@ -275,3 +280,96 @@ specification, the grade's limits and its constraints, which gave G6 to G9.
      - None to the plan. On this machine the 1.0 flow and the ECO take a few minutes,
        so CI builds them first and keeps within its time.
      - CI's grade step and its run time.
+   * - D1
+     - The make file sets ``COLUMNS ?= 2`` and synthesis and the equivalence reference
+       pass it explicitly, so a derivative that only patches the RTL default is
+       synthesized at C = 2, passes the gate-level bench at 180 cycles and equivalence
+       against a C = 2 reference, and fails only the RTL check at the end.
+     - high
+     - The derivative's make file sets C to 1 for synthesis and the reference as well as
+       patching the default, and synthesis stops when the value it is given differs
+       from the default of the RTL it reads.
+     - Synthesis at C = 2 on the derivative's sources, seen to stop; CONFIG read as 1
+       and 360 cycles a unit in the gate-level bench; the derivative's equivalence and
+       RTL checks.
+   * - D2
+     - Every released abstract declares ``MACRO cattail_ifd`` at 133.164 x 102.870 um.
+       A derivative of about 124 x 96 um under the same cell name, with pins at other
+       heights, would be found in a swapped view folder only by chip-level LVS.
+     - medium
+     - The RTL module keeps its name for the testbench and sign-off, and the hand-off
+       views (GDS, LEF, Liberty, netlist, SPEF, SDC) name the top cell
+       ``cattail_ifd_c1``.
+     - The derivative's views check (every view names the new cell and equals the
+       layout apart from it, seen to fail on a GDS with one shape removed and on a LEF
+       with the old name) and the rebuilt entries for ``views/c1/``.
+   * - D3
+     - Without a routed outline to copy, the floorplan stage places pins by side and
+       orders only the scan ports, and the derivative has no frozen comparison, so
+       nothing holds bus order along an edge.
+     - low
+     - The derivative places its pins in the order of the release 1.1 abstract along
+       each edge, spread over its own edges.
+     - The floorplan and scan check, which compares the order along each edge with the
+       1.1 abstract (seen to fail with two west pins swapped).
+   * - D4
+     - The plan gave 155 and 323 cycles for the handover limits where the
+       specification and the RTL use 156 and 326. At row 14 of type 0 a read 323 cycles
+       after the writes start comes before the word's last write.
+     - low
+     - The plan gives the specification's figures.
+     - The plane assertions in the RTL, which fired in none of the derivative's bench,
+       gate-level and fault-free sign-off runs.
+   * - D5
+     - The logic columns kept the shares of release 1.0 (lane array two fifths of the
+       logic width). At C = 1 the lanes are halved, while the tail keeps its logic and
+       the residual stage grows (792 held bits in 24 banks against 528 in 8), so the
+       tail lost a quarter of its area (27.7 to 22.4 um wide) and the lane array kept
+       most of its own.
+     - medium
+     - The derivative's settings give the lane array 0.31 of the logic width, which
+       leaves the tail as wide as in release 1.0. The pin order takes the split of the
+       south edge from where the 1.1 abstract's AXI4-Lite pins begin, not from the
+       column rule.
+     - The two layouts of the derivative's run record (placed timing, whose worst path
+       lay in the rate stage, global-route overflow and the routed figures).
+   * - D6
+     - The derivative's views folder also holds the extraction under the layout's name
+       (``cattail_ifd_ss.spef``, ``cattail_ifd_ff.spef``), and the sign-off GDS keeps
+       ``cattail_ifd``, so a folder handed off whole carries the released name.
+     - medium
+     - The integration notes list the hand-off files by name, and the views check
+       proves that each of them names ``cattail_ifd_c1`` and none the released name.
+       The intermediate files stay in the build folder, which is not handed off.
+     - The derivative's views check. A check of the whole folder is not made.
+   * - D7
+     - The testbench steps a core reset from 20 to 409 cycles after traffic starts,
+       which spans a whole unit at C = 2. At C = 1 the first decision leaves about 730
+       cycles in, so resets during the last vertical reads, the rate and cost lookups
+       and the decision's entry into the skid are not tried by that run.
+     - low
+     - None to the testbench, which stays as released. The gap is recorded, and the
+       derivative's coverage is read for the reset branches of the later stages.
+     - The derivative's coverage (100% of lines, as sign-off reported it) and the
+       other reset runs (``core_reset``, ``reset_stall``), which reset with units in
+       flight. The stepping gap itself stays open.
+   * - D8
+     - The documents were silent or wrong at C = 1: clocks and resets were said to
+       stand west of the source stack although ``axi_clk`` and ``axi_rst_n`` go with the
+       AXI4-Lite pins, the interface gave one transfer every 12 cycles, and no document
+       gave the longer latency.
+     - low
+     - The specification places ``axi_clk`` and ``axi_rst_n`` with the AXI4-Lite pins,
+       the interface gives 24 cycles at C = 1, and the specification and integration
+       notes give the latency at C = 1 (350 cycles longer to the first decision).
+     - The floorplan check's pin order, and the workload runs (first decision at cycle
+       745 at C = 1 against 395 at C = 2).
+   * - D9
+     - The plan and the limits' comment give 29,373 against 40,581 cells and about
+       36,000 planned, from an early synthesis; the specification gives 24,426 against
+       30,188 and about 40,500. With 40,500 the ceiling of 72,000 is 1.78 times the plan,
+       not twice.
+     - low
+     - The specification states the figures of the derivative's own first synthesis.
+       The locked ceiling still holds.
+     - Sign-off's cell count at synthesis and after routing.

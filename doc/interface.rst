@@ -213,7 +213,8 @@ Throughput
 
 With ``dec_ready`` held high and inputs always offered, the block completes one unit
 every 180 cycles at C = 2 (360 at C = 1), measured from the first decision to the last
-over back-to-back units. Each stream then needs one transfer every 12 cycles at most.
+over back-to-back units. The reference stream then needs one transfer every 12 cycles at
+most at C = 2 (24 at C = 1), and the source and descriptor streams fewer.
 
 Resets
 ------

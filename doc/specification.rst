@@ -734,3 +734,224 @@ share, the floorplan and scan check, the stall and broadcast slack at SS and FF,
 register-file pin report in both modes and the views read back. An open item of the
 grade is listed under the key ``cattail_ifd_1250`` for a check of sign-off, and under
 ``cattail_ifd_1250_`` followed by the check's name for one of the project's own checks.
+
+Release 1.3 derivative at one column per pass
+---------------------------------------------
+
+Release 1.3 is a derivative of the release 1.1 block for parts whose encoder cores need a
+1080p60 encode. It has the function of release 1.1, the ``same_filter`` bit included, at
+C = 1, at the clocks of release 1.0, in an outline that its own netlist sets. It decides
+one unit every 360 cycles, 320 ns at 889 ps, which is 3.125 million units a second.
+Releases 1.0, 1.1 and 1.2 are built and signed off unchanged beside it.
+
+The sign-off level is ``cattail_ifd_c1``. The RTL module keeps the name ``cattail_ifd``
+and every port, because the testbench instantiates the top without a parameter
+override. C is set to 1 by a one-line patch of the parameter's default
+(``grade/c1/rtl.patch``), applied after the release 1.1 patch, and software reads it in
+``CONFIG``. The hand-off views name the top cell ``cattail_ifd_c1`` (section Hand-off
+views of the derivative).
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.1
+     - Release 1.3
+   * - columns per pass (C)
+     - 2
+     - 1
+   * - core clock at SS (0.63 V, 100 C), AXI4-Lite clock
+     - 889 ps, 1,778 ps
+     - 889 ps, 1,778 ps
+   * - setup and hold uncertainty
+     - 25 ps, 10 ps
+     - 25 ps, 10 ps
+   * - derates on cells and nets, on the register files
+     - 5%, 10%
+     - 5%, 10%
+   * - input and output budgets of ``desc_*``, ``ref_*``, ``src_*``, ``dec_*``, ``s_axi_*``
+     - 355, 445, 980 ps
+     - 355, 445, 980 ps
+   * - modes
+     - ``func``, ``shift`` at 200 MHz
+     - ``func``, ``shift`` at 200 MHz
+   * - insertion delay, skew over both clocks
+     - at most 350 ps, within 80 ps
+     - at most 350 ps, within 80 ps
+   * - SLVT share of cells
+     - at most 35%
+     - at most 35%
+   * - routing layers
+     - signals M1 to M7, power M8 and M9
+     - signals M1 to M7, power M8 and M9
+   * - static drop per rail, with per register file
+     - 3%, 2 mW
+     - 3%, 2 mW
+   * - cycles per unit with ``dec_ready`` high
+     - 180
+     - 360
+   * - scan
+     - 16 chains within 15%
+     - 16 chains within 15%
+   * - starting utilization, aspect
+     - 54%, 1.3:1
+     - 54%, 1.3:1
+
+The seven register files keep their sizes, because the reference window, the two planes
+and the source buffer hold the same data at either C. The plane handover limits at C = 1
+are those of the section Horizontal planes and their handover (326 cycles each way, 34
+cycles of margin). The stall and broadcast rules of the sections Stall and Broadcast nets
+hold unchanged, and no multicycle or false path stands on those nets.
+
+Sources and build
+~~~~~~~~~~~~~~~~~
+
+The derivative is built from the release 1.1 sources by the same flow scripts, with one
+make variable (``GRADE=c1``) that selects its sources, C, settings
+(``flow/settings_c1.tcl``) and build folder for every stage, check and view. Its
+constraints are those of release 1.0. Synthesis and the equivalence reference are given
+C explicitly, so the make file sets C to 1 for both as well as patching the default, and
+synthesis stops when the value it is given differs from the default of the RTL that it
+reads.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The first synthesis of the derivative counted 24,426 cells and 5,531 um2 (Liberty areas,
+register files included), against 30,188 cells and 6,395 um2 for the release 1.1 sources
+under the same script. C = 1 halves the vertical lanes and the products of the
+horizontal lanes, while the Hadamard, rate and cost stages, the tables and the port
+registers stay as they are and the residual stage grows, so the netlist keeps 81% of the
+cells. The planned
+size of 50,000 cells scales with that ratio to about 40,500 cells, below the ceiling of
+72,000 in the limits.
+
+The outline follows the floorplan rule of release 1.0. At scan size the cells take
+4,499.5 um2, the register files 1,608.8 um2 and the taps 80.7 um2 (2,768 tap and end
+cells), 6,189.0 um2 in all. At 54% that needs 11,461 um2 of core. A 1.3:1 rectangle on
+the row grid (0.27 um) and the site grid (0.054 um) gives the core and die below, and
+placement starts at 54.03%. The tap count depends on where the macros stand, so the
+figures belong to the macro positions of the next section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.3
+   * - core
+     - 131.004 x 100.710 um
+     - 122.256 x 93.690 um
+   * - die, with a 1.08 um margin on each side
+     - 133.164 x 102.870 um
+     - 124.416 x 95.850 um
+   * - die area
+     - 13,698.6 um2
+     - 11,925.3 um2
+   * - utilization at placement start
+     - 54.0%
+     - 54.03%
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The regions of the section Floorplan stand from west to east in the same order. Widths
+are those of the logic between the macro columns, and x is a column's west edge on the
+die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Release 1.0 and 1.1
+     - Release 1.3
+   * - input strip
+     - 16.2 um
+     - 16.2 um
+   * - reference macros, first stack (``u_ref_mem0``, ``u_ref_mem1``, abutted)
+     - x = 17.28 um
+     - x = 17.28 um
+   * - channel, then the second stack (``u_ref_mem2``)
+     - 14.05 um
+     - 14.05 um, x = 39.69 um
+   * - horizontal pass
+     - 14.04 um
+     - 14.05 um
+   * - plane macros (abutted), x
+     - 62.10 um
+     - 62.10 um
+   * - lane array
+     - 27.84 um
+     - 18.91 um
+   * - source macros (abutted), x
+     - 98.33 um
+     - 89.37 um
+   * - tail east of the source stack
+     - 27.67 um
+     - 27.89 um
+
+As in release 1.0, three reference macros make a stack of 102.7 um, higher than the core
+less its halos (89.4 um here), so they stand in two stacks, the first two abutted and
+the third alone, a row-end rule apart, so that the channel between them keeps its taps.
+The plane and source stacks stay whole. The horizontal pass keeps its minimum of
+14.05 um.
+
+C = 1 halves the vertical lanes and the products of the horizontal lanes, but the
+Hadamard, rate and cost stages keep their logic and the residual stage holds more (792
+bits in 24 banks, against 528 in 8 at C = 2, because it keeps three single columns,
+against one column pair, until a group of four columns is complete). With the lane array
+at two fifths of the logic width, as in release 1.0, the tail east of the source stack
+would be 22.4 um wide, a fifth narrower than in 1.0. The lane array therefore takes 0.31
+of the logic width, and the tail keeps the width it has in release 1.0. The core is 7%
+narrower and 7% lower than that of release 1.0, so the difference falls on the lane
+array. The power grid is that of release 1.0 on the new outline: M1 and M2 rails, M5 to
+M7 straps, the M5 grid over each macro's pins, and M8 and M9 straps for power alone,
+with the supply pins on M9.
+
+Pins stay on their sides and keep the order of release 1.1 along each edge, taken from
+the release 1.1 abstract. Each group is mapped from its region of the 1.1 outline onto
+the same region of the new one: the west and east edges less 2 um at each corner, and on
+the south edge ``clk``, ``rst_n`` and the scan ports west of the source stack and the
+AXI4-Lite port with ``axi_clk`` and ``axi_rst_n`` east of it. In the 1.1 abstract the
+AXI4-Lite group begins at x = 98.41 um, beside that layout's source stack, and that
+point splits the two groups. Positions are then put on the layer's tracks, at least two
+tracks apart. The floorplan and scan check compares the order along each edge with the
+1.1 abstract.
+
+Interface at one column per pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ports, fields, registers and ordering rules are those of release 1.1. ``CONFIG`` reads
+C = 1. With ``dec_ready`` held high, a unit takes 360 cycles, so the reference stream
+needs one row every 24 cycles at most. The first decision leaves 350 cycles later than
+at C = 2, because each pass takes twice as long: in the workload run, on the same
+stimulus, it leaves at cycle 745 against 395.
+
+Flow of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative takes the flow of release 1.2: hold repair that stops at its 5 ps margin,
+the ``dec_ready`` port net kept free of hold delay, and a repair after detailed routing
+on the extraction that sign-off uses (section Repair after detailed routing).
+
+Hand-off views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The GDS, abstract, Liberty models, netlist, SPEF and constraints handed off name the top
+cell ``cattail_ifd_c1``, so that no view of another size carries the released cell name.
+The sign-off files (netlist, DEF and GDS) keep the RTL's name. The views check proves the
+hand-off views equal to the signed-off layout apart from that name.
+
+Sign-off of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has its own sign-off configuration with its limits unchanged. The planted
+faults of releases 1.0 and 1.1 are applied to its sources, and each must fail the
+testbench. Its abstract and timing models are committed in a folder of their own and
+compared with a rebuild. It has no frozen comparison, because its outline is new. The
+project's own checks run on its layout as on the grade's. An open item of the derivative
+is listed under the key ``cattail_ifd_c1`` for a check of sign-off, and under
+``cattail_ifd_c1_`` followed by the check's name for one of the project's own checks.
