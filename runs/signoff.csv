@@ -25,6 +25,19 @@ cattail_ifd_1250,setup_slack_ns,0.03222
 cattail_ifd_1250,synth_cells,32275
 cattail_ifd_1250,timed_endpoints,41565
 cattail_ifd_1250,wire_length_um,199221
+cattail_ifd_c1,bench_cycles_per_unit,360
+cattail_ifd_c1,cell_area_um2,5001
+cattail_ifd_c1,core_area_um2,11454.2
+cattail_ifd_c1,die_area_um2,11925.3
+cattail_ifd_c1,excepted_endpoints,0
+cattail_ifd_c1,exceptions,1
+cattail_ifd_c1,hold_slack_ns,0.005074
+cattail_ifd_c1,period_ns,0.889
+cattail_ifd_c1,power_mw,66.5203
+cattail_ifd_c1,setup_slack_ns,0.03383
+cattail_ifd_c1,synth_cells,24419
+cattail_ifd_c1,timed_endpoints,36695
+cattail_ifd_c1,wire_length_um,158663
 cattail_ifd_eco,bench_cycles_per_unit,180
 cattail_ifd_eco,cell_area_um2,6240.21
 cattail_ifd_eco,core_area_um2,13193.4
