@@ -29,3 +29,10 @@ grade 800 ps route with repair after routing (flow extraction),beed0ab,route rep
 grade 800 ps sign-off (level-signoff --record),beed0ab,sign-off,32.2,0.0,5.0,1,0,13698.6,60.26,38692,grade_1250.rst
 clean-checkout sign-off release 1.2 (three layouts),c78c9ba,sign-off,32.2,0.0,5.0,,0,13698.6,60.26,38692,signoff_release_1_2.rst
 release bars 1.2,c78c9ba,sign-off,32.2,0.0,5.0,,0,13698.6,60.26,38692,signoff_release_1_2.rst
+derivative C=1 first synthesis,2bac83a,synthesis,-207.6,-48468,,,,5531.1,,24426,derivative_c1.rst
+derivative first layout placed (1.0 shares),2bac83a,place,10.2,0.0,,,,6286,55.0,25601,derivative_c1.rst
+derivative first layout route with repair after routing (flow extraction),2bac83a,route repair,28.0,0.0,4.5,0,0,,,29859,derivative_c1.rst
+derivative first layout full sign-off (FAIL: rebuilt and record),2bac83a,sign-off,33.7,0.0,4.1,0,0,11920.1,58.55,29859,derivative_c1.rst
+derivative second layout placed (lane array 0.31),ef4205a,place,10.9,0.0,,,,6292,55.0,25659,derivative_c1.rst
+derivative second layout route with repair after routing (flow extraction),ef4205a,route repair,29.9,0.0,5.2,0,0,,,29687,derivative_c1.rst
+derivative second layout sign-off (level-signoff --record),7130efc,sign-off,33.8,0.0,5.1,0,0,11925.3,58.41,29687,derivative_c1.rst
