@@ -68,6 +68,47 @@ through the ``axi_clk`` lockup latch, and every chain inverts its data an even n
 times. The grade's hand-off constraints and models count the port budgets in
 picoseconds as release 1.1 does (355, 445 and 980 ps), against the new periods.
 
+Release 1.3 derivative at one column per pass
+---------------------------------------------
+
+Release 1.3 is the function of release 1.1 at C = 1, at 889 ps on ``clk`` and 1,778 ps
+on ``axi_clk`` at SS, for cores that need a 1080p60 encode. It decides one unit every
+360 cycles, 3.125 million units a second, and its reference stream needs a row every 24
+cycles at most. Its first decision leaves 350 cycles later than that of release 1.1 on
+the same stimulus. ``CONFIG`` reads C = 1. Ports, fields, registers and the ``ID``
+register are those of release 1.1.
+
+It is a macro of another size and must have a slot of its own in the core floorplan. Its
+hand-off views name the cell ``cattail_ifd_c1``, not ``cattail_ifd``, so that no view of
+this size is taken for a released block. The die is 124.416 x 95.850 um (11,925.3 um2).
+Pins stand on the same sides as in release 1.1 and in the same order along each edge,
+spread over the new edges, with the supply pins on M9 straps. Its figures differ from
+those below, which are release 1.1's. Every figure here comes from
+``make GRADE=c1 level-signoff`` on the derivative's layout, which is not yet released.
+
+===================================== ====== ====== ======
+Release 1.3 (ps unless named)         SS     TT     FF
+===================================== ====== ====== ======
+setup, ``func``                       +33.8  +160.1 +216.6
+hold, ``func`` and ``shift``          +16.4  +9.2   +5.1
+setup, ``shift``                      +2,285 +2,349 +2,382
+``clk`` mean arrival                  230.1  165.4  129.2
+``axi_clk`` mean arrival              233.4  171.7  137.0
+latest clock pin, both clocks         262.4         148.9
+skew, both clocks and register files  33.5          22.2
+static drop, worst rail               1.48%
+power on the workload                        66.52 mW
+===================================== ====== ====== ======
+
+The derivative's 16 chains hold 436 or 437 flip-flops each. The hand-off files of the
+derivative are exactly those named ``cattail_ifd_c1*`` in its views folder
+(``build/grade_c1/views``): ``cattail_ifd_c1.gds``, ``.lef``, ``.v``, ``_ss.spef``,
+``_ff.spef``, the four models and the two SDC files. The same folder also holds the
+extraction under the layout's own name (``cattail_ifd_ss.spef``, ``cattail_ifd_ff.spef``)
+and working copies of the constraints, and ``build/grade_c1/gds`` holds the sign-off GDS
+with the cell ``cattail_ifd``. None of these is handed off. The views check proves the
+hand-off files equal to the signed-off layout apart from the cell name.
+
 Views
 -----
 
@@ -77,6 +118,7 @@ Release Layout                       Views                        Target        
 1.0     ``build/final``              ``build/views``              ``make views``                ``make check-views``
 1.1     ``build/eco/final``          ``build/eco/views``          ``make eco-views``            ``make eco-check-views``
 1.2     ``build/grade_1250/final``   ``build/grade_1250/views``   ``make GRADE=1250 views``     ``make GRADE=1250 check-views``
+1.3     ``build/grade_c1/final``     ``build/grade_c1/views``     ``make GRADE=c1 views``       ``make GRADE=c1 check-views``
 ======= ============================ ============================ ============================= ======================================
 
 ============= =========================================== ==================================
@@ -98,7 +140,8 @@ constraints   ``cattail_ifd_func.sdc``,                   both modes at SS on th
 The GDS folders are ``build/gds`` (1.0), ``build/eco/gds`` (1.1) and
 ``build/grade_1250/gds`` (1.2). The abstract and the four models of release 1.1 are also
 committed under ``views/`` by ``make views-commit``, and those of release 1.2 under
-``views/1250/`` by ``make GRADE=1250 views-commit``. Each release's sign-off rebuilds and
+``views/1250/`` by ``make GRADE=1250 views-commit``, and those of the derivative under
+``views/c1/`` with the cell name ``cattail_ifd_c1``. Each level's sign-off rebuilds and
 compares its own.
 
 The parasitics are extracted from the routed DEF with the kit's rules by the same
