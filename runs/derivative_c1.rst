@@ -28,7 +28,9 @@ derivative's patch is the one line that sets the default.
     backpressure: 26881 cycles, stall register low in 9961 of them
     backpressure: 571.94 cycles per unit, 360.00 net of stalled cycles (16920 over 47)
 
-The backpressure run gives the same decision digest as the workload run. At 889 ps,
+The backpressure run gives the same decision digest as the workload run. Sign-off's
+gate-level runs on the synthesized and the routed netlist of the second layout printed
+the same lines, so the netlists read C = 1 in ``CONFIG`` and ran at 360 cycles a unit. At 889 ps,
 360 cycles are 320.0 ns, so the derivative decides 3.125 million units a second. At
 C = 2 the same workload's first decision leaves at cycle 395, so the first unit's latency
 is 350 cycles longer at C = 1.
