@@ -289,11 +289,25 @@ carries 3,967 (1,727, 1,639, 598 and 3). The scan links fall with the flip-flops
 more, and neither difference was traced further. These buffers stay the next area and
 power to recover.
 
+Clean checkout
+--------------
+
+``make GRADE=c1 THREADS=8 level-signoff`` on a clean clone of commit 2e31129 beside the
+lock, with an empty build folder and home, built the derivative from its sources to its
+views in 50 min 18 s and ended with exit 0. Its routed DEF has the same SHA-256
+(eda34480) as the working build's, and its sign-off, which now found the recorded rows,
+ended::
+
+    SIGNOFF PASS cattail_ifd_c1: 31 passed; not applicable: frozen, antenna, levels
+
+The floorplan and scan check, the own checks, the views check and the register-file
+reports passed again.
+
 Not run or open
 ---------------
 
 ``make signoff`` from a clean checkout with all four layouts was not run for this
-record. The derivative's sign-off ran on the working build of commit 7130efc. In the
+record; the clean checkout above covers the derivative alone. The derivative's sign-off ran on the working build of commit 7130efc. In the
 same build ``make THREADS=4 released-layouts`` rebuilt releases 1.0 and 1.1 from
 synthesis to routing with the changed floorplan and synthesis scripts, and reran the
 grade's synthesis and floorplan, whose DEF came out unchanged, so its later stages stood.

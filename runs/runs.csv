@@ -36,3 +36,4 @@ derivative first layout full sign-off (FAIL: rebuilt and record),2bac83a,sign-of
 derivative second layout placed (lane array 0.31),ef4205a,place,10.9,0.0,,,,6292,55.0,25659,derivative_c1.rst
 derivative second layout route with repair after routing (flow extraction),ef4205a,route repair,29.9,0.0,5.2,0,0,,,29687,derivative_c1.rst
 derivative second layout sign-off (level-signoff --record),7130efc,sign-off,33.8,0.0,5.1,0,0,11925.3,58.41,29687,derivative_c1.rst
+derivative second layout sign-off from a clean clone (level-signoff),2e31129,sign-off,33.8,0.0,5.1,0,0,11925.3,58.41,29687,derivative_c1.rst
