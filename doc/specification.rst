@@ -825,9 +825,8 @@ register files included), against 30,188 cells and 6,395 um2 for the release 1.1
 under the same script. C = 1 halves the vertical lanes and the products of the
 horizontal lanes, while the Hadamard, rate and cost stages, the tables and the port
 registers stay as they are and the residual stage grows, so the netlist keeps 81% of the
-cells. The planned
-size of 50,000 cells scales with that ratio to about 40,500 cells, below the ceiling of
-72,000 in the limits.
+cells. The planned size of 50,000 cells scales with that ratio to about 40,500 cells,
+below the ceiling of 72,000 in the limits.
 
 The outline follows the floorplan rule of release 1.0. At scan size the cells take
 4,499.5 um2, the register files 1,608.8 um2 and the taps 80.7 um2 (2,768 tap and end
