@@ -1,9 +1,9 @@
 kind = "block"
 kit = "asap7"
 
-# derivative at one column per pass: about 36,000 cells, the planned 50,000 scaled by the first
-# synthesis (29,373 cells at C = 1 against 40,581 at C = 2); twice that, since synthesis settings
-# alone move the count by half
+# derivative at one column per pass: about 40,500 cells planned, the 50,000 of C = 2 scaled by the
+# first synthesis under one script (24,426 cells at C = 1 against 30,188 at C = 2); the ceiling is
+# kept at 72,000, under twice that, since synthesis settings alone move the count by half
 cells = 72000
 
 [limits]
@@ -74,3 +74,9 @@ output_ns = [0.0, 0.980]
 [[goal]]
 figure = "bench_cycles_per_unit"
 max = 360
+
+# outline at 54% starting utilization, 1.3:1, sized from the derivative's own first synthesis
+# (122.256 x 93.690 um core in a 124.416 x 95.850 um die, 11,925.3 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 11930
