@@ -243,7 +243,7 @@ include flow/views.mk
 
 # the sign-off of the level that GRADE selects: the sign-off command, the floorplan check,
 # the own checks on the routed layout with its extracted wires, the views read back and
-# the register-file pin report of both modes
+# the register-file pin report of both modes and the input ports' hold report
 .PHONY: signoff level-signoff released-layouts
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_ARGS ?=
@@ -266,6 +266,7 @@ level-signoff: gds views
 	    sdc=$$([ $$mode = func ] && echo $(SDC_FUNC) || echo $(SDC_SHIFT)); \
 	    $(MAKE) --no-print-directory macro-pins $(ROUTED_CHECKS) FUNC_SDC=$$sdc MACRO_MODE=$$mode || status=1; \
 	done; \
+	$(MAKE) --no-print-directory port-hold $(ROUTED_CHECKS) || status=1; \
 	exit $$status
 
 # The routed layouts of releases 1.0, 1.1 and 1.2 stay byte for byte as released.

@@ -95,6 +95,7 @@ eco-signoff: eco-gds eco-views
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-check-views || status=1; \
 	$(MAKE) --no-print-directory eco-macro-pins || status=1; \
+	$(MAKE) --no-print-directory port-hold $(ECO_CHECKS) || status=1; \
 	exit $$status
 
 # what CI runs of the ECO: the patches apply, and the lock, design and testbench checks

@@ -130,6 +130,29 @@ stall-slack:
 	if [ $$failed -ne 0 ]; then exit 1; fi; \
 	echo "PASS stall-slack: stall and broadcast groups met at SS and FF, every reached endpoint constrained, no exception on their paths"
 
+# hold buffers at the input ports against how late each bus's registers are clocked, a
+# report, not an own check
+.PHONY: port-hold
+
+port-hold:
+	@$(call require,$@,$(TIMING_DEF) $(FUNC_SDC) $(SPEF_SS) $(SPEF_FF))
+	@mkdir -p $(CHECKS)/port_hold
+	@failed=0; \
+	for corner in SS FF; do \
+	    spef=$$([ $$corner = SS ] && echo "$(SPEF_SS)" || echo "$(SPEF_FF)"); \
+	    log=$(CHECKS)/port_hold/$$corner.log; \
+	    rm -f $(CHECKS)/port_hold/$$corner.txt; \
+	    status=0; \
+	    PORT_TABLE=$(CHECKS)/port_hold/$$corner.txt \
+	    $(call timing_session,scripts/port_hold.tcl,$$corner,$$log,$$spef,$(TIMING_DEF),$(CLOCK_TREE)) || status=$$?; \
+	    if [ $$status -ne 0 ] || ! grep -q '^PASS port-hold' $$log; then \
+	        failed=1; tail -n 5 $$log; echo "FAIL port-hold $$corner: the timing session ended without a table (exit $$status)"; \
+	    else \
+	        cat $(CHECKS)/port_hold/$$corner.txt; \
+	    fi; \
+	done; \
+	exit $$failed
+
 # worst setup and hold at the register-file inputs at SS and FF, a report in the mode of
 # FUNC_SDC (run again with FUNC_SDC=constraints/shift.sdc for shift), not an own check
 MACRO_MODE = $(basename $(notdir $(FUNC_SDC)))

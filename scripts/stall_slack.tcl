@@ -386,6 +386,32 @@ foreach name $hold_free_ports {
     dict for {cell endpoint} $held {
         lappend failures "hold buffer $cell on the path from $name to $endpoint"
     }
+
+    # worst setup and hold from the port by endpoint kind, the skid's clock-gate enables apart
+    foreach delay {max min} {
+        set worst [dict create]
+        foreach path [find_timing_paths -from [get_ports $name] -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set endpoint [get_full_name [get_property $path endpoint]]
+            if {[string match {u_out_skid*/ENA} $endpoint]} {
+                set kind "skid clock-gate enables"
+            } elseif {[string match {*/ENA} $endpoint]} {
+                set kind "other clock-gate enables"
+            } elseif {[string match {stall_run_q*/D} $endpoint]} {
+                set kind "stall copies"
+            } else {
+                set kind "other endpoints"
+            }
+            set slack [get_property $path slack]
+            if {![dict exists $worst $kind] || $slack < [lindex [dict get $worst $kind] 0]} {
+                dict set worst $kind [list $slack $endpoint]
+            }
+        }
+        set label [expr {$delay eq "max" ? "setup" : "hold"}]
+        foreach kind [lsort [dict keys $worst]] {
+            lassign [dict get $worst $kind] slack endpoint
+            puts [format "hold-free port %s %s to %s: %+.1f ps at %s" $name $label $kind $slack $endpoint]
+        }
+    }
 }
 
 if {[llength $failures]} {
