@@ -253,6 +253,7 @@ ROUTED_CHECKS = CHECKS=$(BUILD)/checks RTL_LIST=$(RTL_LIST) FUNC_SDC=$(SDC_FUNC)
 	SYNTH_NETLIST=$(BUILD)/synth/cattail_ifd.v STITCHED_NETLIST=$(BUILD)/final/final.v \
 	TIMING_DEF=$(BUILD)/final/final.def TREE_DEF=$(BUILD)/final/final.def \
 	SPEF_SS=$(BUILD)/views/cattail_ifd_ss.spef SPEF_FF=$(BUILD)/views/cattail_ifd_ff.spef \
+	ROUTED_NETLIST=$(BUILD)/final/final.v \
 	PENDING_PREFIX=$(PENDING_PREFIX) HOLD_FREE_PORTS="$(HOLD_FREE_PORTS)"
 FLOORPLAN_CHECKED ?= $(if $(GRADE),$(BUILD)/final/final.def,$(BUILD)/place/place.def)
 

@@ -348,11 +348,15 @@ derivative had been routed, and its fix to the floorplan (D5) went into the seco
        cycles in, so resets during the last vertical reads, the rate and cost lookups
        and the decision's entry into the skid are not tried by that run.
      - low
-     - None to the testbench, which stays as released. The gap is recorded, and the
-       derivative's coverage is read for the reset branches of the later stages.
-     - The derivative's coverage (100% of lines, as sign-off reported it) and the
-       other reset runs (``core_reset``, ``reset_stall``), which reset with units in
-       flight. The stepping gap itself stays open.
+     - None to the testbench, which stays as released. The derivative has a
+       reset-stepping run of its own (``reset-step``) that takes a one-cycle core reset
+       at every cycle from the first input transfer until after the first decision has
+       left the skid (positions 0 to 741 with ``dec_ready`` high, 0 to 744 with it low
+       around the reset), on the RTL and on the synthesized and routed netlists.
+     - ``reset-step`` in CI (RTL and synthesized netlist) and in the derivative's
+       sign-off (all three). It failed on a planted fault that no testbench run
+       catches (the cost stage's pending decision loaded outside its reset branch) at
+       position 732, three cycles before the first decision.
    * - D8
      - The documents were silent or wrong at C = 1: clocks and resets were said to
        stand west of the source stack although ``axi_clk`` and ``axi_rst_n`` go with the

@@ -929,6 +929,23 @@ needs one row every 24 cycles at most. The first decision leaves 350 cycles late
 at C = 2, because each pass takes twice as long: in the workload run, on the same
 stimulus, it leaves at cycle 745 against 395.
 
+Reset stepping at one column per pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench steps a core reset from 20 to 409 cycles after traffic starts, which is
+the first half of a unit at C = 1. The derivative therefore has a run of its own
+(``scripts/reset_step_tb.sv``). Each position starts from idle with the three streams at
+full rate. A one-cycle core reset is sampled at the P-th rising edge after the first
+input transfer, for every P from 0 to 741 with ``dec_ready`` high and from 0 to 744 with
+``dec_ready`` low from three cycles before the reset. Two new units follow each reset.
+The run requires that the readies and ``dec_valid`` are low while the registered reset
+is high, that no decision of a unit sent before the reset leaves after it, that every
+unit sent after it is decided once, in order and equal to the model, and that a
+transfer offered in the first cycle after the registered reset falls is taken.
+
+From idle, with the streams at full rate and ``dec_ready`` high, the first decision
+leaves 735 cycles after the first input transfer, and the same after every reset.
+
 Flow of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -951,6 +968,7 @@ The derivative has its own sign-off configuration with its limits unchanged. The
 faults of releases 1.0 and 1.1 are applied to its sources, and each must fail the
 testbench. Its abstract and timing models are committed in a folder of their own and
 compared with a rebuild. It has no frozen comparison, because its outline is new. The
-project's own checks run on its layout as on the grade's. An open item of the derivative
+project's own checks run on its layout as on the grade's, with the reset stepping
+added on the RTL and on the synthesized and routed netlists. An open item of the derivative
 is listed under the key ``cattail_ifd_c1`` for a check of sign-off, and under
 ``cattail_ifd_c1_`` followed by the check's name for one of the project's own checks.

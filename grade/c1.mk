@@ -19,3 +19,7 @@ VIEW_CELL := cattail_ifd_c1
 VIEWS_COMMITTED := views/c1
 ROUTED_PICTURE_DEF := $(BUILD)/final/final.def
 ROUTED_PICTURE := doc/layout_c1.png
+
+# the core reset stepped across the first unit, which the testbench's own stepping does
+# not span at C = 1
+LEVEL_CHECKS := reset-step

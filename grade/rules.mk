@@ -32,13 +32,18 @@ $(OUTLINE_DEF):
 endif
 
 # what CI runs of a derived level: its lock, design and testbench checks, then its flow through
-# global placement with the floorplan, constraints, equivalence and early checks
+# global placement with the floorplan, constraints, equivalence and early checks, and its
+# own runs on the RTL and the synthesized netlist
 .PHONY: grade-ci
 
 grade-ci: grade-src
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
+	for check in $(LEVEL_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check CHECKS=$(BUILD)/checks RTL_LIST=$(RTL_LIST) \
+	        SYNTH_NETLIST=$(BUILD)/synth/cattail_ifd.v || status=1; \
+	done; \
 	exit $$status
 endif
 

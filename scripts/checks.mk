@@ -26,7 +26,9 @@ FUNC_SDC ?= $(SDC_FUNC)
 TIMING_THREADS ?= 3
 HOLD_FREE_PORTS ?=
 
-OWN_CHECKS := scan-shift reset-x stall-slack clock-targets slvt-share
+# LEVEL_CHECKS adds a level's own runs, such as the derivative's reset stepping
+LEVEL_CHECKS ?=
+OWN_CHECKS := scan-shift reset-x stall-slack clock-targets slvt-share $(LEVEL_CHECKS)
 
 .PHONY: own-checks $(OWN_CHECKS) cell-models
 
@@ -98,6 +100,43 @@ reset-x: cell-models
 	    status=0; \
 	    $(call simulate,$(CHECKS)/reset_x/$$run.f,reset_x_tb,$(CHECKS)/reset_x,$(CHECKS)/reset_x/$$run.log) || status=$$?; \
 	    ( $(call simulation_result,$@,$(CHECKS)/reset_x/$$run.log,$$status) ) || failed=1; \
+	done; \
+	exit $$failed
+
+# a one-cycle core reset stepped through the first unit at C = 1, on the RTL and the
+# synthesized netlist, and on the routed netlist when ROUTED_NETLIST names it; the bench
+# packages are those beside the RTL list
+ROUTED_NETLIST ?=
+RESET_STEP_RUNS ?= rtl synthesized $(if $(ROUTED_NETLIST),routed)
+RESET_STEP_STRIDE ?= 1
+RESET_STEP_NETLIST_STRIDE ?= 1
+RESET_STEP_CYCLES ?= 1
+RESET_STEP_BENCH = $(dir $(RTL_LIST))../tb/ifd_model_pkg.sv $(dir $(RTL_LIST))../tb/ifd_bench_pkg.sv \
+	scripts/reset_step_tb.sv
+RESET_STEP_INPUTS = $(RESET_STEP_BENCH) $(if $(filter rtl,$(RESET_STEP_RUNS)),$(RTL_LIST)) \
+	$(if $(filter synthesized,$(RESET_STEP_RUNS)),$(SYNTH_NETLIST)) \
+	$(if $(filter routed,$(RESET_STEP_RUNS)),$(or $(ROUTED_NETLIST),routed-netlist-not-set))
+
+.PHONY: reset-step
+
+reset-step: cell-models
+	@$(call require,$@,$(RESET_STEP_INPUTS))
+	@mkdir -p $(CHECKS)/reset_step
+	@{ grep -v '^\s*\(//\|#\|$$\)' $(RTL_LIST); \
+	   printf '%s\n' $(RESET_STEP_BENCH) +label=RTL +stride=$(RESET_STEP_STRIDE) \
+	       +reset_cycles=$(RESET_STEP_CYCLES); } > $(CHECKS)/reset_step/rtl.f
+	@printf '%s\n' $(CELL_MODELS) $(SYNTH_NETLIST) $(RESET_STEP_BENCH) +label=$(SYNTH_NETLIST) \
+	    +stride=$(RESET_STEP_NETLIST_STRIDE) +reset_cycles=$(RESET_STEP_CYCLES) > $(CHECKS)/reset_step/synthesized.f
+	@printf '%s\n' $(CELL_MODELS) $(ROUTED_NETLIST) $(RESET_STEP_BENCH) +label=$(ROUTED_NETLIST) \
+	    +stride=$(RESET_STEP_NETLIST_STRIDE) +reset_cycles=$(RESET_STEP_CYCLES) > $(CHECKS)/reset_step/routed.f
+	@failed=0; \
+	for run in $(RESET_STEP_RUNS); do \
+	    status=0; \
+	    start=$$(date +%s%N); \
+	    $(call simulate,$(CHECKS)/reset_step/$$run.f,reset_step_tb,$(CHECKS)/reset_step,$(CHECKS)/reset_step/$$run.log) || status=$$?; \
+	    tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	    echo "reset-step $$run: $$((tenths / 10)).$$((tenths % 10)) s at $(CHECK_THREADS) threads"; \
+	    ( $(call simulation_result,$@,$(CHECKS)/reset_step/$$run.log,$$status) ) || failed=1; \
 	done; \
 	exit $$failed
 
