@@ -47,19 +47,19 @@ The grade's figures differ from those below, which are release 1.1's. Every figu
 comes from ``make GRADE=1250 level-signoff`` on the grade's layout or the own checks that
 it runs.
 
-===================================== ====== ====== ======
-Release 1.2 (ps unless named)         SS     TT     FF
-===================================== ====== ====== ======
-setup, ``func``                       +32.2  +115.6 +161.4
-hold, ``func`` and ``shift``          +16.1  +9.4   +5.0
-setup, ``shift``                      +2,291 +2,353 +2,386
-``clk`` mean arrival                  225.2  163.0  128.4
-``axi_clk`` mean arrival              231.7  170.5  136.0
-latest clock pin, both clocks         257.7         149.7
-skew, both clocks and register files  24.6          20.5
+===================================== ======== ======== ========
+Release 1.2 (ps unless named)         SS       TT       FF
+===================================== ======== ======== ========
+setup, ``func``                       +32.2    +115.6   +161.4
+hold, ``func`` and ``shift``          +16.1    +9.4     +5.0
+setup, ``shift``                      +2,291   +2,353   +2,386
+``clk`` mean arrival                  225.2    163.0    128.4
+``axi_clk`` mean arrival              231.7    170.5    136.0
+latest clock pin, both clocks         257.7             149.7
+skew, both clocks and register files  24.6              20.5
 static drop, worst rail               1.94%
-power on the workload                        80.74 mW
-===================================== ====== ====== ======
+power on the workload                          80.74 mW
+===================================== ======== ======== ========
 
 The drop is taken with 2.22 mW added to each register file's own Liberty power, the
 2 mW of the specification scaled to 1.25 GHz, which leaves 1.06% of the 3% limit to the
@@ -72,42 +72,112 @@ Release 1.3 derivative at one column per pass
 ---------------------------------------------
 
 Release 1.3 is the function of release 1.1 at C = 1, at 889 ps on ``clk`` and 1,778 ps
-on ``axi_clk`` at SS, for cores that need a 1080p60 encode. It decides one unit every
-360 cycles, 3.125 million units a second, and its reference stream needs a row every 24
-cycles at most. Its first decision leaves 350 cycles later than that of release 1.1 on
-the same stimulus. ``CONFIG`` reads C = 1. Ports, fields, registers and the ``ID``
-register are those of release 1.1.
+on ``axi_clk`` at SS, for cores that need a 1080p60 encode. It is a macro of another
+size, with a slot of its own in the core floorplan, and its hand-off views name the cell
+``cattail_ifd_c1``, so that no view of this size is taken for a released block. Ports,
+fields, registers and the ``ID`` register are those of release 1.1.
 
-It is a macro of another size and must have a slot of its own in the core floorplan. Its
-hand-off views name the cell ``cattail_ifd_c1``, not ``cattail_ifd``, so that no view of
-this size is taken for a released block. The die is 124.416 x 95.850 um (11,925.3 um2).
-Pins stand on the same sides as in release 1.1 and in the same order along each edge,
-spread over the new edges, with the supply pins on M9 straps. Its figures differ from
-those below, which are release 1.1's. Every figure here comes from
-``make GRADE=c1 level-signoff`` on the derivative's layout, which is not yet released.
+A chip team tells the derivative from release 1.1 as follows.
 
-===================================== ====== ====== ======
-Release 1.3 (ps unless named)         SS     TT     FF
-===================================== ====== ====== ======
-setup, ``func``                       +33.8  +160.1 +216.6
-hold, ``func`` and ``shift``          +16.4  +9.2   +5.1
-setup, ``shift``                      +2,285 +2,349 +2,382
-``clk`` mean arrival                  230.1  165.4  129.2
-``axi_clk`` mean arrival              233.4  171.7  137.0
-latest clock pin, both clocks         262.4         148.9
-skew, both clocks and register files  33.5          22.2
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.3
+   * - cell name in every hand-off view
+     - ``cattail_ifd``
+     - ``cattail_ifd_c1``
+   * - die
+     - 133.164 x 102.870 um
+     - 124.416 x 95.850 um
+   * - ``CONFIG`` (0x004), bits 1:0
+     - 2
+     - 1
+   * - ``ID`` (0x000)
+     - 0xCA71_0001
+     - 0xCA71_0001
+   * - cycles per unit, ``dec_ready`` held high
+     - 180
+     - 360
+   * - units a second at 889 ps
+     - 6.25 million
+     - 3.125 million
+   * - reference rows, at most one every
+     - 12 cycles
+     - 24 cycles
+   * - first decision in the workload run, same stimulus
+     - cycle 395
+     - cycle 745
+   * - first decision after the first input transfer, from idle
+     - not measured
+     - 735 cycles
+
+The workload run counts cycles from the start of its clock, reset included, and the
+reset-stepping run from the first input transfer. Both run the streams at full rate with
+``dec_ready`` high. Software that must know the size reads ``CONFIG``.
+
+The hand-off files are the eleven named ``cattail_ifd_c1*`` in ``build/grade_c1/views``,
+which ``make GRADE=c1 views`` writes and ``make GRADE=c1 check-views`` reads back.
+
+================================= ============================================================
+File                              Contents
+================================= ============================================================
+``cattail_ifd_c1.gds``            layout, top cell ``cattail_ifd_c1``, register files empty
+``cattail_ifd_c1.lef``            abstract, ``MACRO cattail_ifd_c1``, 124.416 x 95.850 um
+``cattail_ifd_c1.v``              routed netlist, module ``cattail_ifd_c1``
+``cattail_ifd_c1_ss.spef``,       parasitics of the routed layout, design ``cattail_ifd_c1``
+``cattail_ifd_c1_ff.spef``
+``cattail_ifd_c1_func_ss.lib``    timing models of ``func`` and ``shift`` at SS and FF, cell
+``cattail_ifd_c1_func_ff.lib``    ``cattail_ifd_c1``
+``cattail_ifd_c1_shift_ss.lib``
+``cattail_ifd_c1_shift_ff.lib``
+``cattail_ifd_c1_func.sdc``,      constraints of both modes for the flat netlist with its SPEF
+``cattail_ifd_c1_shift.sdc``
+================================= ============================================================
+
+The abstract and the four models are also committed under ``views/c1/``. The views
+folder holds other files too: the extraction under the layout's own name
+(``cattail_ifd_ss.spef``, ``cattail_ifd_ff.spef``), the models' working constraints and
+logs. ``build/grade_c1/gds`` holds the sign-off GDS with the cell ``cattail_ifd``. None
+of these is handed off. The views check proves each hand-off file equal to the
+signed-off layout apart from the cell name.
+
+The derivative has the 527 pins of release 1.1 (525 signal pins and the two supplies),
+on the same sides and in the same order along each edge, spread over its own edges.
+
+====== ================================================= ===== ====================
+Side   Ports                                             Layer Span (um)
+====== ================================================= ===== ====================
+west   ``desc_*``, ``ref_*``, ``src_*``                  M4    y 2.0 to 93.9
+east   ``dec_valid``, ``dec_ready``, ``dec_data``        M4    y 2.0 to 29.9
+south  ``rst_n``, ``scan_in`` and ``scan_out`` in chain  M5    x 31.0 to 72.9
+       order, ``clk``, ``scan_en``
+south  ``axi_clk``, ``axi_rst_n``, ``s_axi_*``           M5    x 89.4 to 122.3
+supply ``VDD``, ``VSS``                                  M9    y 1.071 to 94.779
+====== ================================================= ===== ====================
+
+The supply pins are six pairs of vertical M9 straps at the same x positions as in
+release 1.1 (section Pins and supply), shorter by the smaller die. Its figures differ
+from those below, which are release 1.1's. Every figure here comes from
+``make GRADE=c1 level-signoff`` on the derivative's layout.
+
+===================================== ======== ======== ========
+Release 1.3 (ps unless named)         SS       TT       FF
+===================================== ======== ======== ========
+setup, ``func``                       +33.8    +160.1   +216.6
+hold, ``func`` and ``shift``          +16.4    +9.2     +5.1
+setup, ``shift``                      +2,285   +2,349   +2,382
+``clk`` mean arrival                  230.1    165.4    129.2
+``axi_clk`` mean arrival              233.4    171.7    137.0
+latest clock pin, both clocks         262.4             148.9
+skew, both clocks and register files  33.5              22.2
 static drop, worst rail               1.48%
-power on the workload                        66.52 mW
-===================================== ====== ====== ======
+power on the workload                          66.52 mW
+===================================== ======== ======== ========
 
-The derivative's 16 chains hold 436 or 437 flip-flops each. The hand-off files of the
-derivative are exactly those named ``cattail_ifd_c1*`` in its views folder
-(``build/grade_c1/views``): ``cattail_ifd_c1.gds``, ``.lef``, ``.v``, ``_ss.spef``,
-``_ff.spef``, the four models and the two SDC files. The same folder also holds the
-extraction under the layout's own name (``cattail_ifd_ss.spef``, ``cattail_ifd_ff.spef``)
-and working copies of the constraints, and ``build/grade_c1/gds`` holds the sign-off GDS
-with the cell ``cattail_ifd``. None of these is handed off. The views check proves the
-hand-off files equal to the signed-off layout apart from the cell name.
+The derivative's 16 chains hold 436 or 437 flip-flops each, chain 15 again through the
+``axi_clk`` lockup latch.
 
 Views
 -----

@@ -279,15 +279,151 @@ cycle 1,266), ``stall_src_read`` (backpressure, unit 5), ``stall_row_gate``
 ``ifd_out_skid`` not taken), and the mutants 30 of 30 and 20 of 20 caught.
 The plane handover assertions fired in no run.
 
+Reset stepping at C = 1
+-----------------------
+
+The testbench's reset stepping (20 to 409 cycles after traffic starts) covers the
+first half of a unit at C = 1 (D7 of the review table). ``make GRADE=c1 reset-step``
+runs the derivative's own bench, ``scripts/reset_step_tb.sv``, which takes a one-cycle
+core reset at every cycle from the first input transfer until six cycles after the first
+decision has left, once with ``dec_ready`` high (positions 0 to 741) and once with it low
+from three cycles before the reset (0 to 744, held low three cycles past the reset at odd
+positions). It ran at commit 1910282 with 4 threads on the working build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Wall time
+     - Result
+   * - RTL
+     - 2.4 s
+     - PASS, 1,487 positions, 16 decisions before and 2,974 after the resets checked
+   * - synthesized netlist
+     - 37.8 s
+     - the same
+   * - routed netlist (eda34480)
+     - 34.4 s
+     - the same
+
+::
+
+    PASS reset-step: RTL, C = 1, first decision 735 cycles after traffic start (735 to 735
+    from idle, 735 to 735 after a reset), 1-cycle reset at 1487 positions (0 to 741 every
+    cycle with dec_ready high, 0 to 744 every cycle with it low around the reset), 16
+    decisions before and 2974 after the resets checked, 5669 units discarded, 4461 first
+    transfers taken
+
+No defect showed. CI runs the RTL and the synthesized netlist, and the derivative's
+sign-off all three. The planted fault ``tests/cases/reset_step/cost_pending_reset.patch``
+loads the cost stage's pending decision outside its reset branch. On a patched copy of
+the derivative's RTL the run failed at the one position that reaches it::
+
+    FAIL reset-step: RTL, dec_ready high, position 732, cycle 734 after traffic start:
+    decision of a unit sent before the reset left 3 cycles after it: tag 113 pair 8 cost
+    86189 satd 2026 rate 359
+
+With the same fault every run of the testbench passed, ``core_reset``, ``reset_stall``
+and ``buffering`` also with seeds 2 to 5, and so did the reset-stepping run with
+two-cycle resets, which clear the flag again. The bench covers the core reset with the
+streams at full rate from idle. It does not step an AXI reset, a table commit or a
+reset in steady traffic past the first unit, and it runs without cell delays.
+
+The ``dec_ready`` port
+----------------------
+
+The stall check (``make GRADE=c1 stall-slack`` on eda34480, with the views' parasitics)
+reads the port's paths by endpoint kind. The port drives its buffer alone, one hold
+buffer stands on a stall copy's branch and none elsewhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From ``dec_ready`` to
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - the skid's clock-gate enables
+     - +59.7 (``u_spare_gate``)
+     - +219.7
+     - +88.4 (``u_valid_gate``)
+     - +41.0
+   * - the stall copies
+     - +222.9
+     - +313.7
+     - +38.3
+     - +9.9
+   * - other skid registers
+     - +210.6
+     - +304.3
+     - +51.1
+     - +19.1
+
+Sign-off reads +216.6 ps at FF on the path to ``u_spare_gate``, its worst at that
+corner. The SS figure is the OpenROAD session's on the same parasitics. At SS the
+port's paths are not the worst, which lie in the vertical lanes (+33.8 ps).
+
 Hold buffers
 ------------
 
 ``scripts/hold_buffers.py`` on the routed netlist counts 2,993 hold buffers in 29,687
 cells: 1,414 on scan links, 817 on data paths, 761 at ports and 1 other. Release 1.2
 carries 3,967 (1,727, 1,639, 598 and 3). The scan links fall with the flip-flops
-(6,984 against 7,968). The data paths carry half as many as in release 1.2 and the ports
-more, and neither difference was traced further. These buffers stay the next area and
-power to recover.
+(6,984 against 7,968).
+
+The port buffers were traced by input bus with the input hold report
+(``make GRADE=c1 port-hold`` with the routed checks' inputs, on the layout eda34480 at
+commit 2193cae, and the same on release 1.2's layout 167be779). Every input has a
+minimum delay of 0 from the clock arrival at a reference register near the mean, and at
+FF a port register then needs about 8 ps of delay beyond the port buffer (10 ps of hold
+uncertainty, about 5 ps of library hold time and the flow's 5 ps margin, less the port
+buffer's 11 ps) plus however late its own clock comes against that reference. The
+report gives that lateness for each bus and the hold buffers on its paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input bus at FF
+     - Derivative: late, buffers a bit
+     - Release 1.2: late, buffers a bit
+   * - ``ref_data`` (150 bits with a path)
+     - 30.1 ps, 3.05
+     - 19.2 ps, 2.16
+   * - ``src_data`` (80)
+     - 26.8 ps, 2.20
+     - 14.7 ps, 1.00
+   * - ``desc_data`` (41)
+     - 13.3 ps, 2.00
+     - 22.6 ps, 3.95
+   * - ``s_axi_wdata`` (24)
+     - 20.9 ps, 1.04
+     - 20.6 ps, 0.67
+
+(Late is the median over the bus of the capture register's clock arrival less the
+reference register's, and the buffers are those on each bit's worst hold path.) The
+count follows the lateness. Each bank of port registers sits behind its own clock gate
+(``u_gate_ref_port``, ``u_gate_src_port``, ``u_gate_desc_port``), and the tree builder
+placed the reference and source banks about 11 and 12 ps later against the mean than in
+release 1.2, within its 30 ps skew bound. The worst hold at these ports after routing is
++9.4 ps (``ref_data``) and +6.8 ps (``src_data``) at FF against the 5 ps margin, so the
+repair stopped within one buffer of its margin and added nothing past it.
+
+The same banks feed the register files' write pins, whose hold wants the bank late, so
+the tree's choice moves hold delay from one side of a bank to the other. By the start of
+each chain, the derivative carries 458 + 68 buffers around the reference bank (ports,
+then bank to ``u_ref_mem*``) against 324 + 477 in release 1.2, and 176 + 63 around the
+source bank against 80 + 240. The derivative's 163 more port buffers therefore come with
+586 fewer buffers into the register files. The cause lies in the locked constraints
+(zero minimum input delay) and in where the tree puts each bank, not in a repair that
+goes past its margin, so the flow was not changed for it.
+
+One change of the flow was tried on a copy of the build: the tree's skew bound at 20 ps
+in place of 30 ps, to pull the late banks toward the mean. The mean insertion at SS rose
+from 242 to 276 ps after the tree stage, the hold repair at the tree stage inserted
+3,417 buffers against 2,572, and after the repair after routing the layout had 30,487
+cells (3,722 hold buffers, 784 of them at ports) with +29.3 ps setup at SS and +4.7 ps
+hold at FF in the flow's extraction, under its 5 ps margin. It was not adopted.
 
 Clean checkout
 --------------
@@ -307,10 +443,11 @@ Not run or open
 ---------------
 
 ``make signoff`` from a clean checkout with all four layouts was not run for this
-record; the clean checkout above covers the derivative alone. The derivative's sign-off ran on the working build of commit 7130efc. In the
-same build ``make THREADS=4 released-layouts`` rebuilt releases 1.0 and 1.1 from
-synthesis to routing with the changed floorplan and synthesis scripts, and reran the
-grade's synthesis and floorplan, whose DEF came out unchanged, so its later stages stood.
-All three routed DEFs equalled ``runs/released_layouts.sha256``. The testbench's reset-stepping run
-covers only the first half of a unit at C = 1 (D7 of the review table). The views were
-not simulated, and the register-file figures rest on typical-only models.
+record, and the clean checkout above covers the derivative alone. The derivative's
+sign-off ran on the working build of commit 7130efc. In the same build
+``make THREADS=4 released-layouts`` rebuilt releases 1.0 and 1.1 from synthesis to
+routing with the changed floorplan and synthesis scripts, and reran the grade's
+synthesis and floorplan, whose DEF came out unchanged, so its later stages stood. All
+three routed DEFs equalled ``runs/released_layouts.sha256``. The views were not
+simulated, and the register-file figures rest on typical-only models. The reset-stepping
+run has no cell delays and does not step an AXI reset.

@@ -37,3 +37,4 @@ derivative second layout placed (lane array 0.31),ef4205a,place,10.9,0.0,,,,6292
 derivative second layout route with repair after routing (flow extraction),ef4205a,route repair,29.9,0.0,5.2,0,0,,,29687,derivative_c1.rst
 derivative second layout sign-off (level-signoff --record),7130efc,sign-off,33.8,0.0,5.1,0,0,11925.3,58.41,29687,derivative_c1.rst
 derivative second layout sign-off from a clean clone (level-signoff),2e31129,sign-off,33.8,0.0,5.1,0,0,11925.3,58.41,29687,derivative_c1.rst
+derivative tree skew bound 20 ps (trial on a copy of the build; not adopted),1a2f332,route repair,29.3,0.0,4.7,,0,,,30487,derivative_c1.rst
