@@ -6,9 +6,9 @@ COLUMNS ?= 2
 BUILD ?= build
 
 # The level that a call builds and checks: release 1.0 by default, with GRADE=1250 the
-# speed grade of release 1.2, or with GRADE=c1 the derivative of release 1.3 at one column
-# per pass. A level's file sets its own constraints, sources, C, settings and build
-# folder for every stage, check and view.
+# speed grade of release 1.2, with GRADE=c1 the derivative of release 1.3 at one column
+# per pass, or with GRADE=lp the power recovery of release 1.4. A level's file sets its
+# own constraints, sources, C, settings and build folder for every stage, check and view.
 RELEASE_BUILD := $(BUILD)
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
@@ -155,9 +155,9 @@ include scripts/checks.mk
 
 # what CI runs on every landing: the lock, the design and the testbench with its coverage
 # and mutants, then the flow through global placement with its checks, and the same of
-# the release 1.1 ECO, the speed grade and the derivative
+# the release 1.1 ECO, the speed grade, the derivative and the power recovery
 CI_SIGNOFF_OUT ?= $(BUILD)/signoff_ci
-CI_STEPS := ci-signoff ci-flow ci-eco ci-grade ci-c1
+CI_STEPS := ci-signoff ci-flow ci-eco ci-grade ci-c1 ci-lp
 
 .PHONY: ci ci-signoff
 
@@ -183,7 +183,7 @@ LAYOUT_COMMON := $(FLOW_COMMON) flow/scenes.tcl $(SDC_SHIFT)
 cts: $(BUILD)/cts/cts.def
 
 $(BUILD)/cts/inputs.sha256: FORCE | $(BUILD)/place/place.def
-	$(call stamp,$@,$(BUILD)/place/place.def flow/cts.tcl $(LAYOUT_COMMON),$(TOOL_VERSIONS))
+	$(call stamp,$@,$(BUILD)/place/place.def flow/cts.tcl flow/scan_leaf_order.tcl flow/macro_clock_lead.tcl $(LAYOUT_COMMON),$(TOOL_VERSIONS))
 
 $(BUILD)/cts/cts.def: $(BUILD)/cts/inputs.sha256
 	$(call layout,flow/cts.tcl,$(BUILD)/cts/cts.log)
@@ -247,6 +247,7 @@ include flow/views.mk
 .PHONY: signoff level-signoff released-layouts
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 PENDING_PREFIX ?=
 HOLD_FREE_PORTS ?=
 ROUTED_CHECKS = CHECKS=$(BUILD)/checks RTL_LIST=$(RTL_LIST) FUNC_SDC=$(SDC_FUNC) \
@@ -259,7 +260,7 @@ FLOORPLAN_CHECKED ?= $(if $(GRADE),$(BUILD)/final/final.def,$(BUILD)/place/place
 
 level-signoff: gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan PLACED=$(FLOORPLAN_CHECKED) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ROUTED_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
@@ -277,14 +278,31 @@ released-layouts: $(RELEASE_BUILD)/final/final.def $(RELEASE_BUILD)/eco/final/fi
 	cd $(RELEASE_BUILD) && sha256sum --check $(CURDIR)/runs/released_layouts.sha256
 
 # the whole sign-off from a clean checkout: release 1.0, its ECO of release 1.1, the
-# speed grade of release 1.2 and the derivative of release 1.3, each with its own checks
+# speed grade of release 1.2, the derivative of release 1.3 and the power recovery of
+# release 1.4, each with its own checks. Once the released layouts are checked, the
+# sign-offs run in three streams side by side (releases 1.0 and 1.1, releases 1.2 and
+# 1.3, release 1.4), each sign-off command on a third of the cores. The flow stages keep
+# THREADS, so each layout is the one that a run alone gives. Each stream writes its log,
+# and the logs are shown in that order once all three have ended.
+SIGNOFF_STREAM_JOBS ?= 5
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+STREAM = $(MAKE) --no-print-directory SIGNOFF_JOBS=$(SIGNOFF_STREAM_JOBS)
+
 signoff: gds views eco-gds eco-views
 	status=0; \
 	$(MAKE) --no-print-directory released-layouts || status=1; \
-	$(MAKE) --no-print-directory level-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory GRADE=1250 level-signoff || status=1; \
-	$(MAKE) --no-print-directory GRADE=c1 level-signoff || status=1; \
+	mkdir -p $(SIGNOFF_LOGS); \
+	( s=0; $(STREAM) level-signoff || s=1; $(STREAM) eco-signoff || s=1; exit $$s ) \
+	    > $(SIGNOFF_LOGS)/release_1_0_1_1.log 2>&1 & first=$$!; \
+	( s=0; $(STREAM) GRADE=1250 level-signoff || s=1; $(STREAM) GRADE=c1 level-signoff || s=1; exit $$s ) \
+	    > $(SIGNOFF_LOGS)/release_1_2_1_3.log 2>&1 & second=$$!; \
+	( $(STREAM) GRADE=lp level-signoff ) > $(SIGNOFF_LOGS)/release_1_4.log 2>&1 & third=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	wait $$third || status=1; \
+	for log in release_1_0_1_1 release_1_2_1_3 release_1_4; do \
+	    echo "== $(SIGNOFF_LOGS)/$$log.log"; cat $(SIGNOFF_LOGS)/$$log.log; \
+	done; \
 	exit $$status
 include eco/eco.mk
 include grade/rules.mk

@@ -90,7 +90,7 @@ eco-macro-pins: eco-views
 # the ECO's sign-off and the project's own checks on its layout
 eco-signoff: eco-gds eco-views
 	status=0; \
-	signoff run signoff/cattail_ifd_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/cattail_ifd_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-check-views || status=1; \

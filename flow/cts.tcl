@@ -23,6 +23,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew
 estimate_parasitics -placement
 
+# scan chains by clock leaf, where the settings ask for it
+if {[info exists scan_order_by_leaf] && $scan_order_by_leaf} {
+    source [file dirname [info script]]/scan_leaf_order.tcl
+}
+
 # The AXI tree has 330 sinks against about 8,000 on the core tree and comes out about
 # 120 ps earlier. Both clocks time as one, so the AXI root is delayed by a chain of
 # clock buffers until the mean arrivals at SS agree within half a buffer.
@@ -48,6 +53,11 @@ puts [format "axi_clk delayed by %d buffers, clk mean arrival %.1f ps after axi_
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
+
+# register-file clocks ahead of the flip-flops, where the settings ask for it
+if {[info exists macro_clock_lead]} {
+    source [file dirname [info script]]/macro_clock_lead.tcl
+}
 report_scenes $build/cts/before_repair.txt
 
 repair_design

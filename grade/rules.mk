@@ -47,10 +47,13 @@ grade-ci: grade-src
 	exit $$status
 endif
 
-.PHONY: ci-grade ci-c1
+.PHONY: ci-grade ci-c1 ci-lp
 
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=1250 grade-ci
 
 ci-c1:
 	$(MAKE) --no-print-directory GRADE=c1 grade-ci
+
+ci-lp:
+	$(MAKE) --no-print-directory GRADE=lp grade-ci
