@@ -140,10 +140,120 @@ reset-step: cell-models
 	done; \
 	exit $$failed
 
+# release 1.1 built beside the level under check: rtl/, models/ and tb/ with the ECO
+# patches, and a file list that points into the copy
+RELEASE_1_1_PATCHES := eco/rtl.patch eco/tb.patch
+release_1_1_copy = rm -rf $(1) && mkdir -p $(1) && cp -r rtl models tb $(1)/ && \
+	for patch in $(RELEASE_1_1_PATCHES); do \
+	    patch -p1 --batch --forward --no-backup-if-mismatch -d $(1) < $$patch >> $(1)/patch.log || exit 1; \
+	done && \
+	test -z "$$(find $(1) -name '*.rej' -o -name '*.orig')" && \
+	sed -E 's\#^(rtl|models)/\#$(1)/\1/\#' rtl/files.f > $(1)/rtl/files.f
+
+# every register-file access of release 1.1 and of the level's RTL compared cycle by cycle,
+# with a shadow of release 1.1 on the inputs of the testbench's design, in testbench runs
+# given as test or test:seed; the testbench packages are those beside the RTL list
+ACCESS_COMPARE_RUNS ?= workload backpressure:4 backpressure:7 core_reset reset_stall
+ACCESS_BENCH = $(dir $(RTL_LIST))../tb/ifd_model_pkg.sv $(dir $(RTL_LIST))../tb/ifd_bench_pkg.sv \
+	$(dir $(RTL_LIST))../tb/cattail_ifd_tb.sv
+ACCESS_COMPARE_DIR = $(CHECKS)/access_compare
+
+.PHONY: access-compare gated-edges access-counts
+
+access-compare:
+	@$(call require,$@,$(RTL_LIST) $(ACCESS_BENCH) rtl/files.f $(RELEASE_1_1_PATCHES))
+	@mkdir -p $(ACCESS_COMPARE_DIR)
+	@( $(call release_1_1_copy,$(ACCESS_COMPARE_DIR)/release_1_1) ) || \
+	    { echo "FAIL $@: release 1.1 could not be built, see $(ACCESS_COMPARE_DIR)/release_1_1/patch.log"; exit 1; }
+	@diff -r $(ACCESS_COMPARE_DIR)/release_1_1/models $(dir $(RTL_LIST))../models > /dev/null || \
+	    { echo "FAIL $@: the register-file and clock-gate models differ between the releases"; exit 1; }
+	@python3 scripts/prefix_modules.py release_1_1_ $(ACCESS_COMPARE_DIR)/shadow \
+	    $$(grep '^$(ACCESS_COMPARE_DIR)/release_1_1/rtl/' $(ACCESS_COMPARE_DIR)/release_1_1/rtl/files.f) \
+	    > $(ACCESS_COMPARE_DIR)/shadow.f
+	@failed=0; \
+	for run in $(ACCESS_COMPARE_RUNS); do \
+	    test=$${run%%:*}; seed=$$([ "$$test" = "$$run" ] && echo 1 || echo $${run#*:}); \
+	    label=$$test-seed-$$seed; \
+	    { grep -v '^\s*\(//\|#\|$$\)' $(RTL_LIST); cat $(ACCESS_COMPARE_DIR)/shadow.f; \
+	      printf '%s\n' $(ACCESS_BENCH) scripts/access_compare_tb.sv +test=$$test +seed=$$seed \
+	          +label=$$label; } > $(ACCESS_COMPARE_DIR)/$$label.f; \
+	    log=$(ACCESS_COMPARE_DIR)/$$label.log; \
+	    status=0; \
+	    start=$$(date +%s%N); \
+	    $(call simulate,$(ACCESS_COMPARE_DIR)/$$label.f,access_compare_tb,$(ACCESS_COMPARE_DIR),$$log) || status=$$?; \
+	    tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	    echo "access-compare $$label: $$((tenths / 10)).$$((tenths % 10)) s at $(CHECK_THREADS) threads"; \
+	    grep -q '^BENCH PASS\|^FAIL' $$log || echo "FAIL access-compare: $$label, the testbench printed no BENCH PASS" >> $$log; \
+	    ( $(call simulation_result,$@,$$log,$$status) ) || failed=1; \
+	done; \
+	exit $$failed
+
+# rising edges at each gated register-file clock pin against the cycles in which its
+# enable is high, on the workload of the RTL and the synthesized netlist, and of the routed
+# netlist when ROUTED_NETLIST names it
+GATED_EDGES_RUNS ?= rtl synthesized $(if $(ROUTED_NETLIST),routed)
+GATED_EDGES_DIR = $(CHECKS)/gated_edges
+GATED_EDGES_INPUTS = $(ACCESS_BENCH) $(if $(filter rtl,$(GATED_EDGES_RUNS)),$(RTL_LIST)) \
+	$(if $(filter synthesized,$(GATED_EDGES_RUNS)),$(SYNTH_NETLIST)) \
+	$(if $(filter routed,$(GATED_EDGES_RUNS)),$(or $(ROUTED_NETLIST),routed-netlist-not-set))
+# print the pin table of a log
+pin_table = awk '/^pin /{shown=1} /^(PASS|FAIL|REPORT) /{shown=0} shown' $(1)
+
+gated-edges: cell-models
+	@$(call require,$@,$(GATED_EDGES_INPUTS))
+	@mkdir -p $(GATED_EDGES_DIR)/rtl $(GATED_EDGES_DIR)/synthesized $(GATED_EDGES_DIR)/routed
+	@{ grep -v '^\s*\(//\|#\|$$\)' $(RTL_LIST); \
+	   printf '%s\n' $(ACCESS_BENCH) scripts/gated_edges_tb.sv +test=workload +label=RTL; } > $(GATED_EDGES_DIR)/rtl.f
+	@printf '%s\n' $(CELL_MODELS) $(SYNTH_NETLIST) $(ACCESS_BENCH) scripts/gated_edges_tb.sv \
+	    +test=workload +label=$(SYNTH_NETLIST) > $(GATED_EDGES_DIR)/synthesized.f
+	@printf '%s\n' $(CELL_MODELS) $(ROUTED_NETLIST) $(ACCESS_BENCH) scripts/gated_edges_tb.sv \
+	    +test=workload +label=$(ROUTED_NETLIST) > $(GATED_EDGES_DIR)/routed.f
+	@failed=0; \
+	for run in $(GATED_EDGES_RUNS); do \
+	    design=$$([ $$run = rtl ] && echo rtl || { [ $$run = synthesized ] && echo $(SYNTH_NETLIST) || echo $(ROUTED_NETLIST); }); \
+	    python3 scripts/regfile_pins.py $@ $$design $(GATED_EDGES_DIR)/$$run/regfile_pins.svh || { failed=1; continue; }; \
+	    log=$(GATED_EDGES_DIR)/$$run.log; \
+	    status=0; \
+	    start=$$(date +%s%N); \
+	    $(call simulate,$(GATED_EDGES_DIR)/$$run.f,gated_edges_tb,$(GATED_EDGES_DIR)/$$run,$$log) || status=$$?; \
+	    tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	    echo "gated-edges $$run: $$((tenths / 10)).$$((tenths % 10)) s at $(CHECK_THREADS) threads"; \
+	    grep -q '^BENCH PASS\|^FAIL' $$log || echo "FAIL gated-edges: $$run, the testbench printed no BENCH PASS" >> $$log; \
+	    $(call pin_table,$$log); \
+	    ( $(call simulation_result,$@,$$log,$$status) ) || failed=1; \
+	done; \
+	exit $$failed
+
+# enabled cycles of each register-file clock pin on the workload of release 1.1, with its
+# own testbench, where the pins take the free clock; a report, not an own check
+ACCESS_COUNTS_DIR = $(CHECKS)/access_counts
+
+access-counts:
+	@$(call require,$@,rtl/files.f $(RELEASE_1_1_PATCHES))
+	@mkdir -p $(ACCESS_COUNTS_DIR)
+	@( $(call release_1_1_copy,$(ACCESS_COUNTS_DIR)/release_1_1) ) || \
+	    { echo "FAIL $@: release 1.1 could not be built, see $(ACCESS_COUNTS_DIR)/release_1_1/patch.log"; exit 1; }
+	@python3 scripts/regfile_pins.py $@ rtl $(ACCESS_COUNTS_DIR)/regfile_pins.svh
+	@{ grep -v '^\s*\(//\|#\|$$\)' $(ACCESS_COUNTS_DIR)/release_1_1/rtl/files.f; \
+	   printf '%s\n' $(addprefix $(ACCESS_COUNTS_DIR)/release_1_1/tb/,ifd_model_pkg.sv ifd_bench_pkg.sv \
+	       cattail_ifd_tb.sv) scripts/gated_edges_tb.sv +test=workload +check=access-counts \
+	       +label=release-1.1-RTL; } > $(ACCESS_COUNTS_DIR)/release_1_1.f
+	@log=$(ACCESS_COUNTS_DIR)/release_1_1.log; \
+	status=0; \
+	$(call simulate,$(ACCESS_COUNTS_DIR)/release_1_1.f,gated_edges_tb,$(ACCESS_COUNTS_DIR),$$log) || status=$$?; \
+	grep -q '^BENCH PASS\|^FAIL' $$log || echo "FAIL access-counts: release-1.1-RTL, the testbench printed no BENCH PASS" >> $$log; \
+	if [ $$status -eq 0 ] && grep -q '^REPORT access-counts:' $$log && ! grep -q '^FAIL' $$log; then \
+	    { $(call pin_table,$$log); grep '^REPORT access-counts:' $$log; } | tee $(ACCESS_COUNTS_DIR)/table.txt; \
+	else \
+	    grep -v '^REPORT' $$log | tail -n 25; \
+	    grep -q '^FAIL access-counts:' $$log || echo "FAIL access-counts: the simulation ended without a table (exit $$status), see $$log"; \
+	    exit 1; \
+	fi
+
 # worst slack from the stall and broadcast registers at SS and FF, the endpoints they
 # reach, and any exception on their paths
 STALL_SLACK_HEADER := group corner registers setup_ps hold_ps rf_setup rf_hold scan_hold \
-	flop_d rf_enable rf_other icg_enable ports scan_in other reached unconstr exceptions
+	flop_d rf_enable rf_other icg_enable rf_gate ports scan_in other reached unconstr exceptions
 
 stall-slack:
 	@$(call require,$@,$(TIMING_DEF) $(FUNC_SDC) $(SPEF_SS) $(SPEF_FF))
@@ -166,6 +276,7 @@ stall-slack:
 	  printf ' %10s' $(wordlist 4,100,$(STALL_SLACK_HEADER)); echo; \
 	  cat $(CHECKS)/stall_slack/SS.txt $(CHECKS)/stall_slack/FF.txt 2>/dev/null || true; } | tee $(CHECKS)/stall_slack/table.txt; \
 	cat $(CHECKS)/stall_slack/SS_worst.txt $(CHECKS)/stall_slack/FF_worst.txt > $(CHECKS)/stall_slack/worst.txt 2>/dev/null || true; \
+	cat $(CHECKS)/stall_slack/SS_rf_gates.txt $(CHECKS)/stall_slack/FF_rf_gates.txt 2>/dev/null | tee $(CHECKS)/stall_slack/rf_gates.txt; \
 	if [ $$failed -ne 0 ]; then exit 1; fi; \
 	echo "PASS stall-slack: stall and broadcast groups met at SS and FF, every reached endpoint constrained, no exception on their paths"
 

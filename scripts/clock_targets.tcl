@@ -85,6 +85,16 @@ foreach clock {clk axi_clk} {
     if {$latest eq "" || $last > $latest} { set latest $last }
 }
 
+# register-file clock pins, each with its driver
+foreach name [lsort [dict keys $sinks]] {
+    set pin [dict get $sinks $name]
+    if {![string match *_macro/* $name]} continue
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    set driver_cell [expr {$driver eq "" ? "none" : [get_property [get_cells -of_objects $driver] ref_name]}]
+    puts [format "macro %-3s %-40s arrival %6.1f ps  slew %5.1f ps  driver %s" $corner $name \
+        [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise] $driver_cell]
+}
+
 if {$earliest ne ""} {
     set skew [expr {$latest - $earliest}]
     puts [format "skew over both clocks at %s: %.1f ps" $corner $skew]

@@ -143,6 +143,30 @@ proc fanout_cone {cells} {
     return $cone
 }
 
+# A clock gate that clocks a register file pin, through clock buffers or directly, is
+# kept apart from the pipeline's gates. Its enable is an SRAM enable, which stays low in
+# core reset.
+proc clocks_register_file {cell} {
+    set pending [get_pins -of_objects $cell -filter "direction == output"]
+    for {set depth 0} {$depth < 4 && [llength $pending]} {incr depth} {
+        set next {}
+        foreach pin $pending {
+            foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+                set load_cell [get_cells -of_objects $load]
+                set master [get_property $load_cell ref_name]
+                if {$master in $::macro_masters} {
+                    return 1
+                }
+                if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+                    lappend next {*}[get_pins -of_objects $load_cell -filter "direction == output"]
+                }
+            }
+        }
+        set pending $next
+    }
+    return 0
+}
+
 # class of an endpoint, from its pin and its cell
 proc endpoint_class {name object ports} {
     if {[dict exists $ports $name] || [get_property $object is_port]} {
@@ -155,7 +179,7 @@ proc endpoint_class {name object ports} {
         return [expr {$pin_name in {ren_in wen_in} ? "rf_enable" : "rf_other"}]
     }
     if {[string match ICG* $master] && $pin_name eq "ENA"} {
-        return icg_enable
+        return [expr {[clocks_register_file $cell] ? "rf_gate" : "icg_enable"}]
     }
     if {[dict exists $::registers [get_full_name $cell]]} {
         switch $pin_name {
@@ -193,7 +217,8 @@ proc paths_by_endpoint {cells delay clocks_name} {
     return $ends
 }
 
-set classes {register rf_enable rf_other icg_enable port scan_in other}
+set classes {register rf_enable rf_other icg_enable rf_gate port scan_in other}
+set rf_gates [dict create]
 set table [open $::env(SLACK_TABLE) w]
 set worst_table [open ${output}_worst.txt w]
 set endpoint_list [open ${output}_endpoints.txt w]
@@ -209,7 +234,7 @@ dict for {group patterns} $groups {
     }
     if {![llength $cells]} {
         lappend failures "$group matches no register"
-        puts $table [format "%-13s %-6s %9d%s" $group $corner 0 [string repeat [format " %10s" -] 15]]
+        puts $table [format "%-13s %-6s %9d%s" $group $corner 0 [string repeat [format " %10s" -] 16]]
         continue
     }
 
@@ -253,6 +278,12 @@ dict for {group patterns} $groups {
             set key [expr {$class eq "scan_in" ? "scan_$check" : $check}]
             if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
                 dict set worst $key [list $slack $name $startpoint]
+            }
+            if {$class eq "rf_gate"} {
+                set previous [expr {[dict exists $rf_gates $name $check] ? [lindex [dict get $rf_gates $name $check] 0] : ""}]
+                if {$previous eq "" || $slack < $previous} {
+                    dict set rf_gates $name $check [list $slack $group]
+                }
             }
             if {$class in {rf_enable rf_other}} {
                 if {![dict exists $worst rf_$check] || $slack < [lindex [dict get $worst rf_$check] 0]} {
@@ -337,13 +368,27 @@ dict for {group patterns} $groups {
     foreach key {setup hold rf_setup rf_hold scan_hold} {
         lappend shown [expr {[dict exists $worst $key] ? [format %.1f [lindex [dict get $worst $key] 0]] : "-"}]
     }
-    puts $table [format "%-13s %-6s %9d[string repeat { %10s} 5][string repeat { %10d} 10]" \
+    puts $table [format "%-13s %-6s %9d[string repeat { %10s} 5][string repeat { %10d} 11]" \
         $group $corner [llength $cells] {*}$shown {*}[dict values $counts] [dict size $reached] \
         [llength $unconstrained] $touching]
 }
 close $table
 close $worst_table
 close $endpoint_list
+
+# register-file clock-gate enables reached by a group, each with its worst setup and hold
+set gate_table [open ${output}_rf_gates.txt w]
+foreach name [lsort [dict keys $rf_gates]] {
+    set figures {}
+    foreach check {setup hold} {
+        lappend figures {*}[expr {[dict exists $rf_gates $name $check] ? [dict get $rf_gates $name $check] : {- -}}]
+    }
+    lassign $figures setup setup_group hold hold_group
+    puts $gate_table [format "%-3s %-45s setup %9s (%s)  hold %9s (%s)" $corner $name \
+        [expr {$setup eq "-" ? "-" : [format %.1f $setup]}] $setup_group [expr {$hold eq "-" ? "-" : [format %.1f $hold]}] $hold_group]
+}
+close $gate_table
+puts "register-file clock-gate enables reached: [dict size $rf_gates]"
 
 # A port named in HOLD_FREE_PORTS drives its port buffer alone, and no hold buffer stands
 # on its setup paths, which the stall rule leaves no cycle to spare. Only the data input
