@@ -13,7 +13,9 @@ the release 1.3 derivative at one column per pass was also reviewed twice: in it
 which gave D1 to D4, and as written in the specification, by a reviewer who read the
 requirements, the plan, the specification, the derivative's limits and the released
 sources, which gave D5 to D9. That second review was made after the first layout of the
-derivative had been routed, and its fix to the floorplan (D5) went into the second.
+derivative had been routed, and its fix to the floorplan (D5) went into the second. The
+plan of the release 1.4 power recovery was reviewed against the requirements, the plan,
+the level's limits and the released project, and gave P1 to P3.
 
 .. list-table::
    :header-rows: 1
@@ -377,3 +379,41 @@ derivative had been routed, and its fix to the floorplan (D5) went into the seco
      - The specification states the figures of the derivative's own first synthesis.
        The locked ceiling still holds.
      - Sign-off's cell count at synthesis and after routing.
+   * - P1
+     - Each of the fourteen gated register-file clock nets has one sink. If the tree
+       builder left such a net unbuffered, the gate (``ICGx2``) would drive the macro's
+       25 fF clock pin at about 115 ps of slew at TT (188 ps at SS) against sign-off's
+       60 ps for a clock pin, with about 111 ps of gate delay outside the tree's
+       balance.
+     - high
+     - Each gated macro pin is driven through a clock buffer after its gate. The tree
+       builder of this flow drives each gated net through its root buffer
+       (``BUFx16f``) beside the gate, so no extra buffer is inserted. Slew, insertion
+       delay and skew are read at the macro pins, and the clock-target check prints
+       each macro pin's arrival, slew and driver.
+     - Sign-off's ``clocks`` and ``electrical`` checks of ``cattail_ifd_lp`` and the
+       clock-target check at the macro pins, from the clock-tree stage of the first
+       layout on (``runs/power_lp.rst``).
+   * - P2
+     - Function is unchanged, so the access comparison with release 1.1 cannot see a
+       gate stuck open, and one plane macro on the free clock (about 3.3 mW more) still
+       meets the power goal.
+     - medium
+     - A check on the workload run counts the rising edges at each of the fourteen
+       gated pins and requires them to match the cycles with that pin's enable high.
+     - ``gated-edges`` on the RTL and synthesized netlist in CI and on the routed
+       netlist in the level's sign-off. It failed on a read gate planted open
+       (``tests/cases/lp/read_gate_open.patch``), which ``access-compare`` and the
+       testbench pass.
+   * - P3
+     - Core reset taken while ``dec_ready`` is low: the pipeline's gate enables are
+       ``run | reset``, so 1, but the new gates' enables are SRAM enables, forced low in
+       reset, so 0. The specification's rule that the core reset overrides the stall in
+       every clock-gate enable no longer holds.
+     - low
+     - The specification states the exception and its reason (a register file holds
+       no state to clear), and the stall and broadcast report lists the fourteen
+       enables as a class of their own (``rf_gate``).
+     - The ``rf_gate`` class of ``stall-slack``, ``access-compare`` around core resets
+       (``core_reset``, ``reset_stall``), and the four-state reset run on the level's
+       RTL and netlists.

@@ -240,7 +240,9 @@ multicycle or false-path exception.
 
 The registered core reset overrides the stall in every clock-gate enable. The resets are
 synchronous, so a gated bank would otherwise keep its state through a reset taken while
-``dec_ready`` is low. SRAM enables and input readies stay low during the reset.
+``dec_ready`` is low. SRAM enables and input readies stay low during the reset. The
+register-file clock gates of release 1.4 are the one exception (section Gated
+register-file clocks).
 
 Broadcast nets
 ~~~~~~~~~~~~~~
@@ -360,7 +362,7 @@ Memories
      - source rows, address ``8*slot + row``, 80 of 92 bits used (bits 45:0 and 79:46)
 
 Each macro sits behind its wrapper (``ifd_sram_128x64``, ``ifd_sram_32x46``), with both
-clock pins on ``clk``. The project's behavioural models have the LEF's pins (``rclk``,
+clock pins on ``clk`` (in release 1.4 each behind a clock gate of its own). The project's behavioural models have the LEF's pins (``rclk``,
 ``wclk``, ``ren_in``, ``wen_in``, ``raddr_in``, ``waddr_in``, ``wdata_in``, ``wmask_in``,
 ``rdata_out``). Read data appears after the ``rclk`` edge that samples ``ren_in`` high,
 and holds while ``ren_in`` is low, which the stall relies on. A write changes only the
@@ -972,3 +974,143 @@ project's own checks run on its layout as on the grade's, with the reset steppin
 added on the RTL and on the synthesized and routed netlists. An open item of the derivative
 is listed under the key ``cattail_ifd_c1`` for a check of sign-off, and under
 ``cattail_ifd_c1_`` followed by the check's name for one of the project's own checks.
+
+Release 1.4 power recovery
+--------------------------
+
+Release 1.4 is the release 1.1 block with its register files clocked only in the cycles
+in which they read or write. It has the function, clocks, register files, outline, pins,
+pin order and ports of release 1.1, so that it replaces release 1.1 in the same place of
+every encoder core, and draws less power on the workload. Its views keep the cell name
+``cattail_ifd``. Releases 1.0 to 1.3 are built and signed off unchanged beside it.
+
+The sign-off level is ``cattail_ifd_lp``. It is built from the release 1.1 sources and
+one patch in its own folder (``grade/lp/rtl.patch``), applied after the release 1.1 patch.
+The make variable ``GRADE=lp`` selects its sources, settings and build folder for every
+stage, check and view.
+
+Targets
+~~~~~~~
+
+Every target of release 1.1 holds unchanged (section Release 1.2 speed grade gives them
+beside the grade's). The power recovery adds one: at most 45 mW on the workload at TT,
+with the 2 mW per register file that the static drop assumes added to the Liberty power.
+Release 1.1 draws 72.82 mW there.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the register files take 57.29 mW of the 72.82 mW. 14.0 mW of that is the
+2 mW added per macro, and 43.3 mW is their Liberty power, nearly all of it on ``rclk``
+and ``wclk``, which take the free clock in every cycle. Each macro is read or written in
+far fewer cycles. The workload run counts the cycles with each pin's enable high, 48
+units over 9,454 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register files
+     - Reads a unit
+     - Writes a unit
+     - Share of cycles clocked
+   * - ``u_ref_mem0..2``, each
+     - 15
+     - 15
+     - 8%, each pin
+   * - ``u_plane_mem0..1``, together
+     - 180
+     - 180
+     - 46%, each pin
+   * - ``u_src_mem0..1``, each
+     - 96
+     - 8
+     - 49% read, 4% write
+
+Over the run the fourteen pins are enabled in 24% of their cycles, so gated clocks take
+the Liberty power of the register files from 43.3 mW to about 11 mW (their leakage of
+0.9 mW stays) and the block to about 40.5 mW. The clock tree, flip-flops and logic draw 15.5 mW in release 1.1 and are the
+next source.
+
+Gated register-file clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock pin of each register file has its own clock gate (``ifd_clock_gate``) in the
+SRAM wrapper, fourteen in all. The read pin's gate is enabled by the read enable that the
+macro receives on ``ren_in``, and the write pin's gate by the write enable on ``wen_in``.
+Both enables already carry the stall, ``scan_en`` and the core reset, so the stall rule
+holds as before: the registered copy of ``dec_ready`` holds every SRAM enable and
+clock-gate enable, these fourteen included, in the next cycle, with no exception. The
+gates' test enable is tied low. A register file holds no scan state, so it sees no clock
+edge in ``shift``. Read data holds while the read pin is not clocked, as it held before
+while ``ren_in`` was low.
+
+These gates are the one exception to the rule of the section Stall that the registered
+core reset overrides the stall in every clock-gate enable. Their enables are SRAM
+enables, which stay low during a core reset, so the register files are not clocked in
+reset. A register file has no state to clear, so nothing is lost. The stall and broadcast
+report lists the fourteen enables as a class of their own (``rf_gate``).
+
+A gate's clock pin lies ahead of the macro's, so the enable must arrive earlier than it
+did at ``ren_in`` or ``wen_in``, and the latch in the gate times it against the gate's own
+rising edge. An enable path that does not fit is computed a cycle earlier in the RTL,
+never given an exception.
+
+Clock tree at the register files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global placement puts each gate beside its macro's clock pins. A gate's output drives
+one macro pin of about 25 fF, at which the gate alone would give about 115 ps of slew at
+TT against sign-off's 60 ps for a clock pin. The tree builder takes each gate's clock pin
+as a sink of the core tree and drives the gate's output net through its root buffer
+(``BUFx16f``), placed beside the gate. Insertion delay (at most 350 ps) and skew (within
+80 ps) are measured over the flip-flops and the fourteen macro pins, and the clock-target
+check prints the arrival, slew and driver of each macro pin.
+
+Scan chains by clock leaf
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are stitched after global placement by position alone, before the tree is
+built, so consecutive flip-flops of a chain often hang on different leaves. In
+``func`` a scan input follows the previous flip-flop's output, and a link between
+leaves that are clocked some picoseconds apart needs hold delay at FF, which then
+switches with the data. Once the tree is built, the power recovery orders each chain
+again by leaf. A chain keeps its flip-flops, so its length and its strip are unchanged,
+and the 16 chains stay within their 15% balance. The leaves follow the order in which
+the old chain first reached them, and the flip-flops of a leaf follow a nearest-neighbour
+walk. The ``axi_clk`` part of the mixed chain, its lockup latch and its ``clk`` part keep
+their order, and each part is ordered alone.
+
+Verification
+~~~~~~~~~~~~
+
+The ports behave as in release 1.1, so the testbench and the model run on the power
+recovery unchanged, and its netlists are proved equal to its own RTL. Two runs of the
+project's own cover the register-file clocks, on the RTL in CI and in the level's
+sign-off.
+
+``access-compare`` runs the release 1.1 RTL as a shadow on the inputs of the testbench's
+design, on the workload, under random backpressure (two seeds) and around core resets,
+and compares every register-file access cycle by cycle: whether a read or write happens,
+its address, write data and mask, and the read data in every cycle, as well as the
+outputs.
+
+``gated-edges`` counts the rising edges at each of the fourteen gated pins on the
+workload and requires that they match, cycle by cycle, the cycles with that pin's enable
+high. It runs on the RTL and the synthesized netlist in CI, and on the routed netlist in
+sign-off. It catches a gate that never closes, which neither the access comparison nor
+the power goal can see, since one macro on the free clock costs only about 3 mW.
+
+Layout and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+The power recovery is laid out anew with the flow of release 1.2 (hold repair that stops
+at its margin, the ``dec_ready`` net free of hold delay and the repair after detailed
+routing), in the routed 1.1 outline with the 1.1 pins and the same area budget as the
+grade (section Outline and area budget). Its sign-off configuration compares ports,
+pins, pin order and outline with the routed 1.1 layout, applies the planted faults of
+releases 1.0 and 1.1 to its sources, compares its committed abstract and models under
+``views/lp/`` with a rebuild, and reads its power against the goal. The project's own
+checks run on its layout as on the grade's, with ``access-compare`` and ``gated-edges``
+added. An open item is listed under the key ``cattail_ifd_lp`` for a check of sign-off,
+and under ``cattail_ifd_lp_`` followed by the check's name for one of the project's own
+checks.
