@@ -104,7 +104,7 @@ proc fanout_cone {cells} {
         set driver [lindex $pending end]
         set pending [lrange $pending 0 end-1]
         set net [get_nets -quiet -of_objects $driver]
-        if {$net eq ""} continue
+        if {$net eq "" || $net eq "NULL"} continue
         set net_name [get_full_name $net]
         if {[dict exists $seen_nets $net_name]} continue
         dict set seen_nets $net_name 1
