@@ -51,3 +51,16 @@ cattail_ifd_eco,setup_slack_ns,0.020262
 cattail_ifd_eco,synth_cells,30181
 cattail_ifd_eco,timed_endpoints,41565
 cattail_ifd_eco,wire_length_um,199147
+cattail_ifd_lp,bench_cycles_per_unit,180
+cattail_ifd_lp,cell_area_um2,5950.1
+cattail_ifd_lp,core_area_um2,13193.4
+cattail_ifd_lp,die_area_um2,13698.6
+cattail_ifd_lp,excepted_endpoints,0
+cattail_ifd_lp,exceptions,1
+cattail_ifd_lp,hold_slack_ns,0.005107
+cattail_ifd_lp,period_ns,0.889
+cattail_ifd_lp,power_mw,39.8009
+cattail_ifd_lp,setup_slack_ns,0.026099
+cattail_ifd_lp,synth_cells,30454
+cattail_ifd_lp,timed_endpoints,41593
+cattail_ifd_lp,wire_length_um,197369
