@@ -38,3 +38,8 @@ derivative second layout route with repair after routing (flow extraction),ef420
 derivative second layout sign-off (level-signoff --record),7130efc,sign-off,33.8,0.0,5.1,0,0,11925.3,58.41,29687,derivative_c1.rst
 derivative second layout sign-off from a clean clone (level-signoff),2e31129,sign-off,33.8,0.0,5.1,0,0,11925.3,58.41,29687,derivative_c1.rst
 derivative tree skew bound 20 ps (trial on a copy of the build; not adopted),1a2f332,route repair,29.3,0.0,4.7,,0,,,30487,derivative_c1.rst
+power recovery first layout route with repair after routing (flow extraction; working tree before bfd1c01),8114688,route repair,27.6,0.0,4.6,0,0,,,37988,power_lp.rst
+power recovery first layout sign-off (signoff run; record had no row),8114688,sign-off,32.2,0.0,3.1,0,0,13698.6,,37988,power_lp.rst
+power recovery second layout chains by clock leaf (copy of the build; working tree before bfd1c01),8114688,route repair,30.6,0.0,5.3,0,0,,,35939,power_lp.rst
+power recovery third layout chains by leaf and register-file gates ahead (flow extraction),bfd1c01,route repair,22.0,0.0,5.2,0,0,,,35286,power_lp.rst
+power recovery third layout sign-off (level-signoff --record),6589467,sign-off,26.1,0.0,5.1,0,0,13698.6,,35286,power_lp.rst
