@@ -179,6 +179,68 @@ power on the workload                          66.52 mW
 The derivative's 16 chains hold 436 or 437 flip-flops each, chain 15 again through the
 ``axi_clk`` lockup latch.
 
+Release 1.4 power recovery
+--------------------------
+
+Release 1.4 is the function of release 1.1 at the same clocks (889 ps on ``clk`` and
+1,778 ps on ``axi_clk`` at SS), with each register-file clock pin clocked only in the
+cycles in which it reads or writes. It replaces release 1.1 in the same slot of every
+encoder core. Its abstract equals the 1.1 abstract line for line apart from the first
+line, which names the layout it was made from: the same die (133.164 x 102.870 um), the
+same 527 pins on the same layers and spans in the same order, the same obstructions and
+the same six pairs of M9 supply straps. Its sign-off compares ports, pins, pin order and
+outline with the routed 1.1 layout and finds no change. The views keep the cell name
+``cattail_ifd``. Ports, fields, registers, latency, throughput in cycles and the ``ID``
+register are those of release 1.1, so software cannot tell the two apart, and the chip
+must know from its netlist which release it holds.
+
+What differs is inside: another netlist (35,286 standard cells against 38,928), other
+timing models, and lower power. Release 1.4's own models must be used, and its figures
+below stand in place of release 1.1's. Every figure here comes from
+``make GRADE=lp level-signoff`` on the layout of release 1.4 or the own checks that it
+runs.
+
+===================================== ======== ======== ========
+Release 1.4 (ps unless named)         SS       TT       FF
+===================================== ======== ======== ========
+setup, ``func``                       +26.1    +166.4   +222.9
+hold, ``func`` and ``shift``          +13.8    +10.8    +5.1
+setup, ``shift``                      +2,300   +2,358   +2,388
+``clk`` mean arrival                  218.7    158.9    126.0
+``axi_clk`` mean arrival              232.0    170.8    136.4
+latest clock pin, both clocks         264.9             157.7
+skew, both clocks and register files  51.8              40.2
+static drop, worst rail               0.97%
+power on the workload                          39.80 mW
+===================================== ======== ======== ========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power on the workload at TT (mW)
+     - Release 1.1
+     - Release 1.4
+   * - clock tree and clock gates
+     - 3.545
+     - 3.277
+   * - flip-flops
+     - 6.825
+     - 6.779
+   * - logic
+     - 5.160
+     - 4.708
+   * - register files, with 2 mW each
+     - 57.291
+     - 25.036
+   * - total
+     - 72.820
+     - 39.801
+
+The register files' clock pins arrive at 213.1 to 229.4 ps at SS, about the flip-flops'
+mean arrival, because their gates hang one buffer higher in the tree than the tree
+builder put them. Their typical-only views make
+every figure through them an estimate, as in release 1.1.
+
 Views
 -----
 
@@ -189,6 +251,7 @@ Release Layout                       Views                        Target        
 1.1     ``build/eco/final``          ``build/eco/views``          ``make eco-views``            ``make eco-check-views``
 1.2     ``build/grade_1250/final``   ``build/grade_1250/views``   ``make GRADE=1250 views``     ``make GRADE=1250 check-views``
 1.3     ``build/grade_c1/final``     ``build/grade_c1/views``     ``make GRADE=c1 views``       ``make GRADE=c1 check-views``
+1.4     ``build/grade_lp/final``     ``build/grade_lp/views``     ``make GRADE=lp views``       ``make GRADE=lp check-views``
 ======= ============================ ============================ ============================= ======================================
 
 ============= =========================================== ==================================
@@ -207,11 +270,12 @@ constraints   ``cattail_ifd_func.sdc``,                   both modes at SS on th
               ``cattail_ifd_shift.sdc``
 ============= =========================================== ==================================
 
-The GDS folders are ``build/gds`` (1.0), ``build/eco/gds`` (1.1) and
-``build/grade_1250/gds`` (1.2). The abstract and the four models of release 1.1 are also
+The GDS folders are ``build/gds`` (1.0), ``build/eco/gds`` (1.1),
+``build/grade_1250/gds`` (1.2) and ``build/grade_lp/gds`` (1.4). The abstract and the four models of release 1.1 are also
 committed under ``views/`` by ``make views-commit``, and those of release 1.2 under
-``views/1250/`` by ``make GRADE=1250 views-commit``, and those of the derivative under
-``views/c1/`` with the cell name ``cattail_ifd_c1``. Each level's sign-off rebuilds and
+``views/1250/`` by ``make GRADE=1250 views-commit``, those of the derivative under
+``views/c1/`` with the cell name ``cattail_ifd_c1``, and those of release 1.4 under
+``views/lp/`` with the cell name ``cattail_ifd``. Each level's sign-off rebuilds and
 compares its own.
 
 The parasitics are extracted from the routed DEF with the kit's rules by the same
