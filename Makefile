@@ -7,8 +7,9 @@ BUILD ?= build
 
 # The level that a call builds and checks: release 1.0 by default, with GRADE=1250 the
 # speed grade of release 1.2, with GRADE=c1 the derivative of release 1.3 at one column
-# per pass, or with GRADE=lp the power recovery of release 1.4. A level's file sets its
-# own constraints, sources, C, settings and build folder for every stage, check and view.
+# per pass, with GRADE=lp the power recovery of release 1.4, or with GRADE=spare the base
+# for metal changes of release 1.5. A level's file sets its own constraints, sources, C,
+# settings and build folder for every stage, check and view.
 RELEASE_BUILD := $(BUILD)
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
@@ -17,6 +18,7 @@ RTL_FILES_RELEASE := rtl/files.f $(shell grep -v '^\s*\(//\|#\|$$\)' rtl/files.f
 RTL_FILES := $(RTL_FILES_RELEASE)
 SOURCES :=
 FLOW_SETTINGS :=
+FLOW_SETTINGS_BASE :=
 OUTLINE_DEF :=
 ROUTE_REPAIR :=
 SIGNOFF_CONFIG := signoff/cattail_ifd.toml
@@ -36,7 +38,7 @@ KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 LEF_FILES := $(KIT_LEF)/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeregfile_32x46.lef
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(FLOW_SETTINGS)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(FLOW_SETTINGS) $(FLOW_SETTINGS_BASE)
 
 # $(call stamp,FILE,INPUTS,WORDS) rewrites FILE only when the content of the inputs or
 # the words change, so that stages follow content and not dates.
@@ -72,7 +74,7 @@ $(BUILD)/floorplan/floorplan.def: $(BUILD)/floorplan/inputs.sha256
 global-place: $(BUILD)/global_place/global_place.def
 
 $(BUILD)/global_place/inputs.sha256: FORCE | $(BUILD)/floorplan/floorplan.def
-	$(call stamp,$@,$(BUILD)/floorplan/floorplan.def flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON),$(TOOL_VERSIONS))
+	$(call stamp,$@,$(BUILD)/floorplan/floorplan.def flow/global_place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl $(FLOW_COMMON),$(TOOL_VERSIONS))
 
 $(BUILD)/global_place/global_place.def: $(BUILD)/global_place/inputs.sha256
 	$(call layout,flow/global_place.tcl,$(BUILD)/global_place/global_place.log)
@@ -250,6 +252,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 PENDING_PREFIX ?=
 HOLD_FREE_PORTS ?=
+LAYOUT_CHECKS ?=
 ROUTED_CHECKS = CHECKS=$(BUILD)/checks RTL_LIST=$(RTL_LIST) FUNC_SDC=$(SDC_FUNC) \
 	SYNTH_NETLIST=$(BUILD)/synth/cattail_ifd.v STITCHED_NETLIST=$(BUILD)/final/final.v \
 	TIMING_DEF=$(BUILD)/final/final.def TREE_DEF=$(BUILD)/final/final.def \
@@ -269,6 +272,9 @@ level-signoff: gds views
 	    $(MAKE) --no-print-directory macro-pins $(ROUTED_CHECKS) FUNC_SDC=$$sdc MACRO_MODE=$$mode || status=1; \
 	done; \
 	$(MAKE) --no-print-directory port-hold $(ROUTED_CHECKS) || status=1; \
+	for check in $(LAYOUT_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check CHECKS=$(BUILD)/checks SPARE_DEF=$(BUILD)/final/final.def || status=1; \
+	done; \
 	exit $$status
 
 # The routed layouts of releases 1.0 to 1.4 stay byte for byte as released.

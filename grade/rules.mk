@@ -33,7 +33,7 @@ endif
 
 # what CI runs of a derived level: its lock, design and testbench checks, then its flow through
 # global placement with the floorplan, constraints, equivalence and early checks, and its
-# own runs on the RTL and the synthesized netlist
+# own runs on the RTL and the synthesized netlist, and its layout checks on the placement
 .PHONY: grade-ci
 
 grade-ci: grade-src
@@ -44,10 +44,14 @@ grade-ci: grade-src
 	    $(MAKE) --no-print-directory $$check CHECKS=$(BUILD)/checks RTL_LIST=$(RTL_LIST) \
 	        SYNTH_NETLIST=$(BUILD)/synth/cattail_ifd.v || status=1; \
 	done; \
+	for check in $(LAYOUT_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check CHECKS=$(BUILD)/checks \
+	        SPARE_DEF=$(BUILD)/global_place/global_place.def || status=1; \
+	done; \
 	exit $$status
 endif
 
-.PHONY: ci-grade ci-c1 ci-lp
+.PHONY: ci-grade ci-c1 ci-lp ci-spare
 
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=1250 grade-ci
@@ -57,3 +61,6 @@ ci-c1:
 
 ci-lp:
 	$(MAKE) --no-print-directory GRADE=lp grade-ci
+
+ci-spare:
+	$(MAKE) --no-print-directory GRADE=spare grade-ci

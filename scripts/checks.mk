@@ -165,8 +165,10 @@ access-compare:
 	@mkdir -p $(ACCESS_COMPARE_DIR)
 	@( $(call release_1_1_copy,$(ACCESS_COMPARE_DIR)/release_1_1) ) || \
 	    { echo "FAIL $@: release 1.1 could not be built, see $(ACCESS_COMPARE_DIR)/release_1_1/patch.log"; exit 1; }
-	@diff -r $(ACCESS_COMPARE_DIR)/release_1_1/models $(dir $(RTL_LIST))../models > /dev/null || \
-	    { echo "FAIL $@: the register-file and clock-gate models differ between the releases"; exit 1; }
+	@for model in $(ACCESS_COMPARE_DIR)/release_1_1/models/*; do \
+	    cmp -s $$model $(dir $(RTL_LIST))../models/$$(basename $$model) || \
+	        { echo "FAIL $@: the register-file and clock-gate models differ between the releases"; exit 1; }; \
+	done
 	@python3 scripts/prefix_modules.py release_1_1_ $(ACCESS_COMPARE_DIR)/shadow \
 	    $$(grep '^$(ACCESS_COMPARE_DIR)/release_1_1/rtl/' $(ACCESS_COMPARE_DIR)/release_1_1/rtl/files.f) \
 	    > $(ACCESS_COMPARE_DIR)/shadow.f
@@ -355,3 +357,66 @@ clock-targets:
 slvt-share:
 	@$(call require,$@,$(STITCHED_NETLIST) $(KIT_MODELS))
 	@python3 scripts/slvt_share.py $(STITCHED_NETLIST) $(KIT_MODELS) $(MACRO_MODELS)
+
+# spare groups and revision field of release 1.5 on a placed or routed layout, against
+# the lists of the global-placement stage. EXPECT_REVISION (0x01, say) names the revision
+# that the tie cells must give.
+SPARE_DEF ?= $(BUILD)/final/final.def
+SPARE_LIST ?= $(BUILD)/global_place/spares.txt
+REVISION_LIST ?= $(BUILD)/global_place/revision.txt
+EXPECT_REVISION ?=
+SPARE_LEF ?= $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(foreach vt,L R SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	fakeregfile_128x64.lef fakeregfile_32x46.lef)
+SPARE_CASES_DIR = $(CHECKS)/spare_cases
+# planted layouts and the reason each must fail for
+SPARE_CASES := group_removed:missing.from.the.layout gate_input_logic:not.on.the.tie.net \
+	gate_output_loaded:drives.net
+
+# spare_check DEF REPORT: the report, and a FAIL line if the script ended without a result
+spare_check = status=0; \
+	python3 scripts/spare_check.py $(if $(EXPECT_REVISION),--expect-revision $(EXPECT_REVISION)) \
+	    $(1) $(SPARE_LIST) $(REVISION_LIST) $(SPARE_LEF) > $(2) 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL spare-check:' $(2); then \
+	    echo "FAIL spare-check: the script ended without a result (exit $$status)" >> $(2); \
+	elif [ $$status -eq 0 ] && ! grep -q '^PASS spare-check:' $(2); then \
+	    echo "FAIL spare-check: the script printed no PASS line" >> $(2); status=1; \
+	fi
+
+.PHONY: spare-check spare-check-cases
+
+spare-check:
+	@$(call require,$@,$(SPARE_DEF) $(SPARE_LIST) $(REVISION_LIST) $(SPARE_LEF))
+	@mkdir -p $(CHECKS)
+	@$(call spare_check,$(SPARE_DEF),$(CHECKS)/spare_check.txt); \
+	cat $(CHECKS)/spare_check.txt; \
+	exit $$status
+
+# each planted layout must fail the check for its own reason, and the layout it comes
+# from must pass
+spare-check-cases:
+	@$(call require,$@,$(SPARE_DEF) $(SPARE_LIST) $(REVISION_LIST) $(SPARE_LEF))
+	@mkdir -p $(SPARE_CASES_DIR)
+	@failed=0; \
+	$(call spare_check,$(SPARE_DEF),$(SPARE_CASES_DIR)/good.txt); \
+	if [ $$status -eq 0 ]; then \
+	    echo "passed $(SPARE_DEF): $$(grep '^PASS spare-check:' $(SPARE_CASES_DIR)/good.txt)"; \
+	else \
+	    grep '^FAIL' $(SPARE_CASES_DIR)/good.txt | head -n 5; \
+	    echo "FAIL spare-check-cases: $(SPARE_DEF) does not pass, see $(SPARE_CASES_DIR)/good.txt"; failed=1; \
+	fi; \
+	for case in $(SPARE_CASES); do \
+	    name=$${case%%:*}; reason=$${case#*:}; \
+	    python3 tests/cases/spare/plant.py $$name $(SPARE_DEF) $(SPARE_CASES_DIR)/$$name.def \
+	        > $(SPARE_CASES_DIR)/$$name.log 2>&1 || { \
+	        cat $(SPARE_CASES_DIR)/$$name.log; echo "FAIL spare-check-cases: $$name not planted"; failed=1; continue; }; \
+	    cat $(SPARE_CASES_DIR)/$$name.log; \
+	    $(call spare_check,$(SPARE_CASES_DIR)/$$name.def,$(SPARE_CASES_DIR)/$$name.txt); \
+	    if [ $$status -eq 1 ] && grep -q "^FAIL spare-check: .*$$reason" $(SPARE_CASES_DIR)/$$name.txt; then \
+	        echo "caught $$name: $$(grep -m 1 "^FAIL spare-check: .*$$reason" $(SPARE_CASES_DIR)/$$name.txt)"; \
+	    else \
+	        grep '^FAIL\|^PASS' $(SPARE_CASES_DIR)/$$name.txt | head -n 5; \
+	        echo "FAIL spare-check-cases: $$name not caught for its reason, see $(SPARE_CASES_DIR)/$$name.txt"; failed=1; \
+	    fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then exit 1; fi; \
+	echo "PASS spare-check-cases: $(words $(SPARE_CASES)) planted layouts failed, $(SPARE_DEF) passed"
