@@ -24,3 +24,6 @@ ROUTED_PICTURE := doc/layout_spare.png
 # planted layouts that the spare check must fail
 LEVEL_CHECKS := access-compare gated-edges
 LAYOUT_CHECKS := spare-check spare-check-cases
+
+# the metal-only change stage and its trial on the routed layout
+include flow/metal_change.mk
