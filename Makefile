@@ -157,23 +157,44 @@ include scripts/checks.mk
 
 # what CI runs on every landing: the lock, the design and the testbench with its coverage
 # and mutants, then the flow through global placement with its checks, and the same of
-# the release 1.1 ECO, the speed grade, the derivative and the power recovery
+# the release 1.1 ECO, the speed grade, the derivative, the power recovery and the base
+# for metal changes. The levels start from the routed release 1.1 layout, so that is
+# built first, beside the release 1.0 sign-off steps, and then the levels run side by
+# side. Each step has a share of the cores (STEP:THREADS) and a log of its own, which is
+# shown once its group has ended.
 CI_SIGNOFF_OUT ?= $(BUILD)/signoff_ci
-CI_STEPS := ci-signoff ci-flow ci-eco ci-grade ci-c1 ci-lp
+CI_LOGS := $(BUILD)/ci_logs
+CI_GROUPS := "ci-signoff:6 ci-base:8" "ci-grade:4 ci-c1:3 ci-lp:4 ci-spare:4"
 
-.PHONY: ci ci-signoff
+.PHONY: ci ci-signoff ci-base
 
 ci-signoff:
 	signoff run signoff/cattail_ifd.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT) -j $(THREADS)
 
+ci-base:
+	status=0; \
+	$(MAKE) --no-print-directory ci-flow || status=1; \
+	$(MAKE) --no-print-directory ci-eco || status=1; \
+	$(MAKE) --no-print-directory eco-route || status=1; \
+	exit $$status
+
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
-	    else \
-	        failed=$$((failed + 1)); echo "ci: $$step failed"; \
-	    fi; \
+	@mkdir -p $(CI_LOGS); \
+	passed=0; failed=0; \
+	for group in $(CI_GROUPS); do \
+	    steps=(); pids=(); \
+	    for entry in $$group; do \
+	        step=$${entry%%:*}; \
+	        $(MAKE) --no-print-directory $$step THREADS=$${entry##*:} > $(CI_LOGS)/$$step.log 2>&1 & \
+	        steps+=($$step); pids+=($$!); \
+	    done; \
+	    for index in "$${!steps[@]}"; do \
+	        step=$${steps[$$index]}; \
+	        if wait $${pids[$$index]}; then result=passed; passed=$$((passed + 1)); \
+	        else result=failed; failed=$$((failed + 1)); fi; \
+	        cat $(CI_LOGS)/$$step.log; \
+	        echo "ci: $$step $$result"; \
+	    done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -285,12 +306,13 @@ released-layouts: $(RELEASE_BUILD)/final/final.def $(RELEASE_BUILD)/eco/final/fi
 	cd $(RELEASE_BUILD) && sha256sum --check $(CURDIR)/runs/released_layouts.sha256
 
 # the whole sign-off from a clean checkout: release 1.0, its ECO of release 1.1, the
-# speed grade of release 1.2, the derivative of release 1.3 and the power recovery of
-# release 1.4, each with its own checks. Once the released layouts are checked, the
-# sign-offs run in three streams side by side (releases 1.0 and 1.1, releases 1.2 and
-# 1.3, release 1.4), each sign-off command on a third of the cores. The flow stages keep
-# THREADS, so each layout is the one that a run alone gives. Each stream writes its log,
-# and the logs are shown in that order once all three have ended.
+# speed grade of release 1.2, the derivative of release 1.3, the power recovery of
+# release 1.4 and the base for metal changes of release 1.5, each with its own checks.
+# Once the released layouts are checked, the sign-offs run in three streams side by side
+# (releases 1.0 and 1.1, releases 1.2 and 1.3, releases 1.4 and 1.5), each sign-off
+# command on a third of the cores. The flow stages keep THREADS, so each layout is the
+# one that a run alone gives. Each stream writes its log, and the logs are shown in that
+# order once all three have ended.
 SIGNOFF_STREAM_JOBS ?= 5
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 STREAM = $(MAKE) --no-print-directory SIGNOFF_JOBS=$(SIGNOFF_STREAM_JOBS)
@@ -303,11 +325,12 @@ signoff: gds views eco-gds eco-views
 	    > $(SIGNOFF_LOGS)/release_1_0_1_1.log 2>&1 & first=$$!; \
 	( s=0; $(STREAM) GRADE=1250 level-signoff || s=1; $(STREAM) GRADE=c1 level-signoff || s=1; exit $$s ) \
 	    > $(SIGNOFF_LOGS)/release_1_2_1_3.log 2>&1 & second=$$!; \
-	( $(STREAM) GRADE=lp level-signoff ) > $(SIGNOFF_LOGS)/release_1_4.log 2>&1 & third=$$!; \
+	( s=0; $(STREAM) GRADE=lp level-signoff || s=1; $(STREAM) GRADE=spare level-signoff || s=1; exit $$s ) \
+	    > $(SIGNOFF_LOGS)/release_1_4_1_5.log 2>&1 & third=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
 	wait $$third || status=1; \
-	for log in release_1_0_1_1 release_1_2_1_3 release_1_4; do \
+	for log in release_1_0_1_1 release_1_2_1_3 release_1_4_1_5; do \
 	    echo "== $(SIGNOFF_LOGS)/$$log.log"; cat $(SIGNOFF_LOGS)/$$log.log; \
 	done; \
 	exit $$status
