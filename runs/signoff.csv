@@ -64,3 +64,16 @@ cattail_ifd_lp,setup_slack_ns,0.026099
 cattail_ifd_lp,synth_cells,30454
 cattail_ifd_lp,timed_endpoints,41593
 cattail_ifd_lp,wire_length_um,197369
+cattail_ifd_spare,bench_cycles_per_unit,180
+cattail_ifd_spare,cell_area_um2,6000.03
+cattail_ifd_spare,core_area_um2,13193.4
+cattail_ifd_spare,die_area_um2,13698.6
+cattail_ifd_spare,excepted_endpoints,0
+cattail_ifd_spare,exceptions,1
+cattail_ifd_spare,hold_slack_ns,0.004749
+cattail_ifd_spare,period_ns,0.889
+cattail_ifd_spare,power_mw,40.1906
+cattail_ifd_spare,setup_slack_ns,0.037087
+cattail_ifd_spare,synth_cells,30476
+cattail_ifd_spare,timed_endpoints,41947
+cattail_ifd_spare,wire_length_um,203420
