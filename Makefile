@@ -308,30 +308,40 @@ released-layouts: $(RELEASE_BUILD)/final/final.def $(RELEASE_BUILD)/eco/final/fi
 # the whole sign-off from a clean checkout: release 1.0, its ECO of release 1.1, the
 # speed grade of release 1.2, the derivative of release 1.3, the power recovery of
 # release 1.4 and the base for metal changes of release 1.5, each with its own checks.
-# Once the released layouts are checked, the sign-offs run in three streams side by side
-# (releases 1.0 and 1.1, releases 1.2 and 1.3, releases 1.4 and 1.5), each sign-off
-# command on a third of the cores. The flow stages keep THREADS, so each layout is the
+# Once the released layouts are checked, the sign-offs run in four streams side by side
+# (releases 1.0 and 1.1, releases 1.2 and 1.3, release 1.4, release 1.5), each sign-off
+# command on a quarter of the cores. The flow stages keep THREADS, so each layout is the
 # one that a run alone gives. Each stream writes its log, and the logs are shown in that
-# order once all three have ended.
-SIGNOFF_STREAM_JOBS ?= 5
+# order once all four have ended.
+SIGNOFF_STREAM_JOBS ?= 4
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
+SIGNOFF_STREAMS := "level-signoff eco-signoff" "GRADE=1250 level-signoff GRADE=c1 level-signoff" \
+	"GRADE=lp level-signoff" "GRADE=spare level-signoff"
 STREAM = $(MAKE) --no-print-directory SIGNOFF_JOBS=$(SIGNOFF_STREAM_JOBS)
 
 signoff: gds views eco-gds eco-views
 	status=0; \
 	$(MAKE) --no-print-directory released-layouts || status=1; \
+	$(MAKE) --no-print-directory GRADE=spare gds views || status=1; \
 	mkdir -p $(SIGNOFF_LOGS); \
-	( s=0; $(STREAM) level-signoff || s=1; $(STREAM) eco-signoff || s=1; exit $$s ) \
-	    > $(SIGNOFF_LOGS)/release_1_0_1_1.log 2>&1 & first=$$!; \
-	( s=0; $(STREAM) GRADE=1250 level-signoff || s=1; $(STREAM) GRADE=c1 level-signoff || s=1; exit $$s ) \
-	    > $(SIGNOFF_LOGS)/release_1_2_1_3.log 2>&1 & second=$$!; \
-	( s=0; $(STREAM) GRADE=lp level-signoff || s=1; $(STREAM) GRADE=spare level-signoff || s=1; exit $$s ) \
-	    > $(SIGNOFF_LOGS)/release_1_4_1_5.log 2>&1 & third=$$!; \
-	wait $$first || status=1; \
-	wait $$second || status=1; \
-	wait $$third || status=1; \
-	for log in release_1_0_1_1 release_1_2_1_3 release_1_4_1_5; do \
-	    echo "== $(SIGNOFF_LOGS)/$$log.log"; cat $(SIGNOFF_LOGS)/$$log.log; \
+	pids=(); logs=(); \
+	for stream in $(SIGNOFF_STREAMS); do \
+	    log=$(SIGNOFF_LOGS)/stream$${#pids[@]}.log; \
+	    ( s=0; grade=; \
+	      for word in $$stream; do \
+	          case $$word in \
+	              GRADE=*) grade=$$word ;; \
+	              *) $(STREAM) $$grade $$word || s=1; grade= ;; \
+	          esac; \
+	      done; \
+	      exit $$s ) > $$log 2>&1 & \
+	    pids+=($$!); logs+=($$log); \
+	done; \
+	for index in "$${!pids[@]}"; do \
+	    wait $${pids[$$index]} || status=1; \
+	done; \
+	for log in "$${logs[@]}"; do \
+	    echo "== $$log"; cat $$log; \
 	done; \
 	exit $$status
 include eco/eco.mk
