@@ -15,7 +15,9 @@ requirements, the plan, the specification, the derivative's limits and the relea
 sources, which gave D5 to D9. That second review was made after the first layout of the
 derivative had been routed, and its fix to the floorplan (D5) went into the second. The
 plan of the release 1.4 power recovery was reviewed against the requirements, the plan,
-the level's limits and the released project, and gave P1 to P3.
+the level's limits and the released project, and gave P1 to P3. The plan of the release
+1.5 base for metal-only changes was reviewed in the same way and gave S1 to S4. S5 gives
+the reason for its revision field.
 
 .. list-table::
    :header-rows: 1
@@ -417,3 +419,53 @@ the level's limits and the released project, and gave P1 to P3.
      - The ``rf_gate`` class of ``stall-slack``, ``access-compare`` around core resets
        (``core_reset``, ``reset_stall``), and the four-state reset run on the level's
        RTL and netlists.
+   * - S1
+     - The global-placement stage places and then stitches the chains, and the ordering
+       by leaf after the tree keeps each chain's members. Spare cells added in a later
+       stage leave about 120 scan flip-flops with SI undriven, which the floorplan
+       check's chain count and sign-off's structure check fail and the scan shift
+       never reaches.
+     - medium
+     - The spare cells are added inside the global-placement stage, after placement and
+       before the stitch, so the stitch takes the spare flip-flops into the chains by
+       position.
+     - The floorplan and scan check's chain count, the scan shift through every chain
+       and ``spare-check``, on the level's placement in CI and on its routed layout in
+       sign-off (``runs/spare_layout.rst``).
+   * - S2
+     - The structure check's findings that could apply to a tied input or a free output
+       (constant output, unread input) apply to ports only. Spares give no finding, and
+       an ``allow`` entry that matches no finding fails the check.
+     - low
+     - No ``allow`` entry is written for the spares. ``spare-check`` covers tied inputs
+       and free outputs.
+     - Sign-off's ``structure`` check of ``cattail_ifd_spare`` and ``spare-check``.
+   * - S3
+     - CI took 19 min 10 s at release 1.4, about 6 minutes of it the power recovery's
+       step. A seventh step in series takes it to about 25 minutes against its
+       20-minute aim.
+     - medium
+     - CI builds the routed 1.1 layout beside the release 1.0 sign-off steps, and then
+       runs the four levels' steps side by side, each on a share of the cores.
+     - CI's time in the release 1.5 record (``runs/signoff_release_1_5.rst``).
+   * - S4
+     - ``base_layers`` compares each instance's cell and place, fill included, and reads
+       no wire. An ECO round of incremental global and detailed routing reroutes
+       neighbouring nets and clock trunks, and the trial still passes ``base_layers``,
+       routing, DRC, LVS and the read of 0xCA71_0002, so release 1.6 would reuse a stage
+       whose main claim was never shown.
+     - medium
+     - The trial passes only with the frozen check's ``nets_rerouted`` equal to the
+       revision nets moved, and the stage holds every other wire.
+     - The trial's frozen figures in ``runs/metal_change_trial.rst``.
+   * - S5
+     - A block fixed in metal and its base read the same ``ID`` (0xCA71_0001), because
+       synthesis folds the identifier's constants into the read multiplexer. Software
+       cannot tell a fixed block from the one before it.
+     - medium
+     - Bits 7:0 of ``ID`` come from revision cells, each a pair of tie cells with the
+       bit's net on one of them, which a metal change can move. Each metal change raises
+       the revision.
+     - The testbench's ``ID`` read on the level's RTL and netlists (0xCA71_0001), the
+       revision read of ``spare-check``, and the trial's routed netlist reading
+       0xCA71_0002 (``runs/metal_change_trial.rst``).

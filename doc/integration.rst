@@ -241,6 +241,95 @@ mean arrival, because their gates hang one buffer higher in the tree than the tr
 builder put them. Their typical-only views make
 every figure through them an estimate, as in release 1.1.
 
+Release 1.5 base for metal-only changes
+---------------------------------------
+
+Release 1.5 is release 1.4 laid out again with spare cells and a revision field set in
+metal, as the base on which later fixes are made by changing metal and vias only. It has
+the function, clocks, ports, latency and throughput of release 1.4 and takes the same
+slot. Its abstract equals the 1.1 abstract line for line apart from the first line, and
+its sign-off compares ports, pins, pin order and outline with the routed 1.1 layout and
+finds no change. The views keep the cell name ``cattail_ifd``, and release 1.5's own
+models must be used. Every figure in this section comes from
+``make GRADE=spare level-signoff`` on the layout of release 1.5 or the own checks that it
+runs.
+
+``ID`` reads 0xCA71_0001. Its bits 7:0 are the revision, which each change made in metal
+on the 1.5 layout raises, so software tells a fixed block from its base by reading
+``ID`` (Cattail-IFD interface, register map). Each revision bit comes from a pair of tie
+cells, ``u_axi_regs.g_revision[N].u_cell.u_high`` (``TIEHIx1``) and ``.u_low``
+(``TIELOx1``), side by side in two rows of four at (110.3, 5.1) um. A metal change sets a
+bit by moving its net from one cell of the pair to the other.
+
+===================================== ======== ======== ========
+Release 1.5 (ps unless named)         SS       TT       FF
+===================================== ======== ======== ========
+setup, ``func``                       +37.1    +176.8   +235.6
+hold, ``func`` and ``shift``          +19.6    +10.3    +4.7
+setup, ``shift``                      +2,280   +2,346   +2,382
+``clk`` mean arrival                  223.1    162.5    129.1
+``axi_clk`` mean arrival              233.4    171.7    137.0
+latest clock pin, both clocks         263.6             153.5
+skew, both clocks and register files  51.7              34.8
+static drop, worst rail               0.99%
+power on the workload                          40.19 mW
+===================================== ======== ======== ========
+
+Power by group is 3.61 mW in the clock tree and gates, 7.13 mW in the flip-flops, 4.42
+mW in the logic and 25.04 mW in the register files with 2 mW each.
+
+Spare cells
+~~~~~~~~~~~
+
+59 groups of spare cells stand over the standard-cell area, each in two rows of 3.62 um.
+A group holds two scan flip-flops (``SDFHx1``), two ``NAND2x1``, two ``NOR2x1``, two
+``INVx1``, an ``AOI22x1``, an ``OAI22x1``, an ``XOR2x1``, a ``BUFx2`` and a ``TIELOx1``,
+all LVT. No standard-cell site lies farther than 13.4 um from a group centre.
+``doc/spare_groups.svg`` shows the groups by clock and the revision cells, and
+``build/grade_spare/global_place/spares.txt`` lists every spare cell with its group's
+box. Groups are named ``spare_gNN`` and their cells ``spare_gNN_KIND_I``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - State in the layout
+   * - scan flip-flop
+     - 118 (114 on ``clk``, 4 on ``axi_clk``)
+     - D tied low, clock on an ungated leaf, scan enable on ``scan_en``, in a chain
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - 118 each
+     - inputs tied low, output free
+   * - ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``BUFx2``
+     - 59 each
+     - inputs tied low, output free
+   * - ``TIELOx1``
+     - 59
+     - ties its group's inputs
+
+The cost stage holds 3 groups, the skid and stall copies 10, the scheduler 6 and the AXI
+register block 2, whose flip-flops are on ``axi_clk``. A spare flip-flop taken into use
+is already clocked, balanced and scanned, and its scan position does not change, so the
+test program's chain description stays valid.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A fix on release 1.5 is made by ``make GRADE=spare metal-change``, a layout stage that
+starts from the routed 1.5 layout with its fill and fixes every cell. It reconnects the
+pins that the change names (``METAL_CHANGE_MOVES``, or for the revision ``REVISION_BITS``
+and ``REVISION_VALUE``), routes only the changed nets while every other net is held as
+fixed wires, and merges their new wires into the routed DEF, which is otherwise kept line
+for line. ``metal-change-gds`` writes its GDS and ``metal-change-signoff`` checks it
+against the 1.5 layout: the same cells in the same places with the same fill, the same
+ports, pins, pin order and outline, only the changed nets rerouted, and routing, DRC and
+LVS clean. The change also raises the revision, so that ``ID`` tells the fixed block
+from its base. The stage was tried on release 1.5 by setting revision 0x02, which moved
+two nets and read 0xCA71_0002 on the changed routed netlist
+(``runs/metal_change_trial.rst``). A change that uses spare gates also needs its own
+function and timing sign-off, which the trial's does not cover.
+
 Views
 -----
 
@@ -252,6 +341,7 @@ Release Layout                       Views                        Target        
 1.2     ``build/grade_1250/final``   ``build/grade_1250/views``   ``make GRADE=1250 views``     ``make GRADE=1250 check-views``
 1.3     ``build/grade_c1/final``     ``build/grade_c1/views``     ``make GRADE=c1 views``       ``make GRADE=c1 check-views``
 1.4     ``build/grade_lp/final``     ``build/grade_lp/views``     ``make GRADE=lp views``       ``make GRADE=lp check-views``
+1.5     ``build/grade_spare/final``  ``build/grade_spare/views``  ``make GRADE=spare views``    ``make GRADE=spare check-views``
 ======= ============================ ============================ ============================= ======================================
 
 ============= =========================================== ==================================
@@ -271,11 +361,13 @@ constraints   ``cattail_ifd_func.sdc``,                   both modes at SS on th
 ============= =========================================== ==================================
 
 The GDS folders are ``build/gds`` (1.0), ``build/eco/gds`` (1.1),
-``build/grade_1250/gds`` (1.2) and ``build/grade_lp/gds`` (1.4). The abstract and the four models of release 1.1 are also
+``build/grade_1250/gds`` (1.2), ``build/grade_lp/gds`` (1.4) and ``build/grade_spare/gds``
+(1.5). The abstract and the four models of release 1.1 are also
 committed under ``views/`` by ``make views-commit``, and those of release 1.2 under
 ``views/1250/`` by ``make GRADE=1250 views-commit``, those of the derivative under
 ``views/c1/`` with the cell name ``cattail_ifd_c1``, and those of release 1.4 under
-``views/lp/`` with the cell name ``cattail_ifd``. Each level's sign-off rebuilds and
+``views/lp/`` and of release 1.5 under ``views/spare/``, both with the cell name
+``cattail_ifd``. Each level's sign-off rebuilds and
 compares its own.
 
 The parasitics are extracted from the routed DEF with the kit's rules by the same

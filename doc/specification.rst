@@ -1114,3 +1114,127 @@ checks run on its layout as on the grade's, with ``access-compare`` and ``gated-
 added. An open item is listed under the key ``cattail_ifd_lp`` for a check of sign-off,
 and under ``cattail_ifd_lp_`` followed by the check's name for one of the project's own
 checks.
+
+Release 1.5 base for metal-only changes
+---------------------------------------
+
+Release 1.5 is release 1.4 laid out again with spare cells spread over the standard-cell
+area and with a revision field that is set in metal. A later fix can then be made by
+changing only metal and vias of the released layout, while every cell stays where it is.
+It has the function, clocks, register files, outline, pins, pin order and ports of
+release 1.4, so it takes the release 1.1 place in every encoder core as release 1.4
+does. Its views keep the cell name ``cattail_ifd``, and releases 1.0 to 1.4 are built and
+signed off unchanged beside it.
+
+The sign-off level is ``cattail_ifd_spare``. It is built from the release 1.4 sources and
+one patch of its own (``grade/spare/rtl.patch``), applied after release 1.4's. The make
+variable ``GRADE=spare`` selects its sources, settings and build folder for every stage,
+check and view. Every target of release 1.4 holds, the power goal of at most 45 mW
+included.
+
+Revision field
+~~~~~~~~~~~~~~
+
+Bits 7:0 of the ``ID`` register are the revision. Each of the eight bits comes from a
+revision cell (``ifd_revision_cell``), which holds a high tie cell (``TIEHIx1``) and a
+low one (``TIELOx1``). The bit's net is on the cell that gives the value of the base, and
+the other cell's output is free. Both cells are instantiated in the RTL, so that synthesis
+keeps the net instead of folding a constant into the read multiplexer. The layout places
+each pair side by side, the eight pairs together beside the cells that read them, and
+keeps them fixed and ``dont_touch``. Release 1.5 reads 0xCA71_0001, the value of releases
+1.0 to 1.4, so the testbench runs on it unchanged.
+
+A metal change sets a bit by moving its net from one cell of the pair to the other, a
+move of one via stack and a short wire. Every change made in metal on the 1.5 layout
+raises the revision by one, so that software tells a fixed block from its base by
+reading ``ID``. Bits 31:8 stay 0xCA71_00.
+
+Spare cells
+~~~~~~~~~~~
+
+A group of spare cells holds what a small fix is made of: two scan flip-flops
+(``SDFHx1``), two ``NAND2x1``, two ``NOR2x1``, two ``INVx1``, an ``AOI22x1``, an
+``OAI22x1``, an ``XOR2x1``, a ``BUFx2`` and a ``TIELOx1`` that ties the group's inputs,
+all LVT as the flow's other flip-flops and gates. The flip-flops and the tie cell take the
+lower of two rows and the gates the upper one, 3.62 x 0.54 um in all, with the group's
+cells named ``spare_gNN_KIND_I``.
+
+The groups are placed in three passes. A square grid of 13 um pitch covers the core, and
+each point that lies clear of the macros and their 2.16 um keep-out takes a group, moved
+to the nearest two free rows clear of the taps. The standard-cell rows cover 10,465 um2
+of the 13,193 um2 core, and 46 grid points fall among them. A point of such a grid lies
+at most half a diagonal (9.2 um) from the nearest grid point, but the channels between
+the macro stacks, 14 to 28 um wide, hold none. Next, where the region of the cost stage,
+the skid and stall copies, the scheduler or the AXI register block (the box of its named
+cells, with 5% cut from each side) holds fewer than two grid points, a group is added at
+its median cell. Last, the rows are sampled about every micron, and a group is added at
+the farthest sample from every group until all lie within 13 um. The routed layout has 59
+groups (46 on the grid, one in the AXI register block, 12 in the channels) and 767 cells,
+2.1% of its standard cells, and no site lies farther than 13.4 um from a group, against
+the 20 um that the spare check allows. A change of about two flip-flops and twenty gates
+in any one unit can then be built from the groups within about 20 um of that unit's
+cells.
+
+The groups are added inside the global-placement stage, after placement and before the
+scan stitch. They are fixed, so that legalization and repair place the logic around
+them. A spare gate has every input on its group's tie cell and its output free, and it
+and the tie cell carry ``dont_touch``, so that repair neither sizes, moves nor removes
+them. A spare flip-flop cannot carry ``dont_touch``, because the tree builder stops on
+one. Its D is tied low, its clock is taken from the port (``clk``, or ``axi_clk`` in the
+groups inside the AXI register block's region), so that the tree builder hangs it on an
+ungated leaf, and its scan enable from ``scan_en``. The stitch takes it into the chains
+by position, and the ordering by leaf treats it as every other flip-flop, so the 16
+chains keep their balance. A flip-flop taken into use later is then clocked, balanced
+and scanned without a cell move. Its clock pin toggles every cycle, which the power goal
+includes.
+
+Sign-off's structure check lists nothing for a tied input or a free output inside the
+block, so the spares need no ``allow`` entry. The spare check covers them.
+
+Metal-only change flow
+~~~~~~~~~~~~~~~~~~~~~~
+
+A metal change starts from the routed 1.5 layout with its fill in place and every cell
+fixed. The stage reconnects the changed nets, routes only those nets while every other
+wire is held, and writes the changed layout, its netlist and its GDS. The router
+otherwise moves neighbouring wires and clock trunks, so the other nets' wires are read
+as fixed shapes and the changed nets' new wires are merged into the routed DEF, whose
+other nets stay as they were, line for line.
+
+The stage was tried once on release 1.5 before its release, as the base's acceptance
+test, by setting revision 0x02 (bit 0 from the high cell to the low one, bit 1 the other
+way). Sign-off's ``frozen`` check against the routed 1.5 layout, with ``base_layers``
+(the same cells in the same places, fill included), ``ports``, ``pins``, ``pin_order``
+and ``outline``, must pass with ``nets_rerouted`` equal to the two moved nets, because
+``base_layers`` reads cells and no wire. Routing, DRC and LVS must pass, and a short
+simulation of the changed routed netlist must read 0xCA71_0002 from ``ID``. The trial is
+recorded and not released.
+
+Verification
+~~~~~~~~~~~~
+
+The ports behave as in release 1.4, so the testbench and the model run on the level
+unchanged, and its netlists are proved equal to its own RTL, with the spare flip-flops
+unmatched and unobserved in ``func``. The level runs the project's own checks of release
+1.4 (``access-compare`` and ``gated-edges`` among them) and one more.
+
+``spare-check`` reads the DEF and the list of spares that the global-placement stage
+writes. It reports the spares by kind and clock, each group's position, the farthest
+standard-cell site from a group and from a spare flip-flop of each clock, the groups
+inside each unit's region and the revision value. It fails when a spare is missing or
+outside its group, when a spare gate's output drives anything, when an input is not on
+its group's tie cell, when a spare flip-flop's clock passes a clock gate or its scan pins
+reach logic, when a site lies farther than 20 um from a group, and when a revision pair
+is split or its bit's net sits on both cells or on neither. It runs on the placement in
+CI and on the routed layout in the level's sign-off.
+
+Layout and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+The level is laid out anew with the flow of release 1.4 and the spare stage, in the
+routed 1.1 outline with the 1.1 pins, which its sign-off compares with the routed 1.1
+layout. It applies the planted faults of releases 1.0 and 1.1 to its sources, compares
+its committed abstract and models under ``views/spare/`` with a rebuild, and reads its
+power against the goal. An open item is listed under the key ``cattail_ifd_spare`` for a
+check of sign-off, and under ``cattail_ifd_spare_`` followed by the check's name for one
+of the project's own checks.

@@ -43,3 +43,7 @@ power recovery first layout sign-off (signoff run; record had no row),8114688,si
 power recovery second layout chains by clock leaf (copy of the build; working tree before bfd1c01),8114688,route repair,30.6,0.0,5.3,0,0,,,35939,power_lp.rst
 power recovery third layout chains by leaf and register-file gates ahead (flow extraction),bfd1c01,route repair,22.0,0.0,5.2,0,0,,,35286,power_lp.rst
 power recovery third layout sign-off (level-signoff --record),6589467,sign-off,26.1,0.0,5.1,0,0,13698.6,,35286,power_lp.rst
+base for metal changes first layout (10.8 um grid alone, working tree on 78135ed; spare check failed reach at 27.4 um),78135ed,route repair,28.2,0.0,4.6,0,0,,,,spare_layout.rst
+base for metal changes second layout (13 um grid and channel groups; flow extraction),3070c50,route repair,31.8,0.0,4.9,0,0,,,35552,spare_layout.rst
+base for metal changes second layout sign-off (level-signoff --record),226b9b3,sign-off,37.1,0.0,4.7,0,0,13698.6,58.3,35552,spare_layout.rst
+metal-only change trial revision 0x02 (frozen routing drc lvs; nets_rerouted 2),ae0d1a3,sign-off,,,,0,0,13698.6,,35552,metal_change_trial.rst
