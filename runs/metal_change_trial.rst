@@ -83,10 +83,16 @@ Not covered
 -----------
 
 Sign-off's DRC runs the kit's deck on 36 of the die's 154 windows of 10 um, and none of
-them held the changed wires (x 109.8 to 111.7 um, y 3.8 to 5.3 um). A window of 14 x 12
-um around the change was cut from the start and the changed GDS and run through the
-platform's KLayout deck: both gave the same 3,098 markers, 29 of them touching the changed
-area. That was a side run and is not part of the
-target. The trial's sign-off leaves out timing and function, because the read of
+the target's windows held the changed wires (x 109.8 to 111.7 um, y 3.8 to 5.3 um). A
+second draw, ``signoff run signoff/cattail_ifd_spare_trial.toml --only drc --seed 1``
+with its own ``--out``, took a window over 104.0 to 114.8 um by 0.05 to 9.96 um (read
+from the window's GDS), which holds them, and passed (487 s)::
+
+    PASS  drc          3 of 3 items passed, 487 s
+
+Before that, a window of 14 x 12 um around the change was cut from the start and the
+changed GDS and run through the platform's KLayout deck. Both gave the same 3,098
+markers, 29 of them touching the changed area. That was a side run.
+The trial's sign-off leaves out timing and function, because the read of
 0xCA71_0002 would fail the testbench's identifier check. A change that uses spare gates
 needs its own timing and function sign-off.
