@@ -136,12 +136,14 @@ The power goal holds with 4.8 mW to spare. The block draws 0.39 mW more than rel
 logic group fell by 0.29 mW, with 599 fewer hold buffers. The run gives groups only, so
 the spares' share was not separated. The plan's estimate for the spares was 0.5 to 1 mW.
 
-Hold at FF is +4.7 ps against +5.1 ps, at the flow's margin of 5 ps, on
-``s_axi_wdata[13]`` to a rate-table register. The port class holds 658 hold buffers
-against 615. The data-path class fell from 1,226 to 659. That was not traced to one
-cause. The spare flip-flops are not data-path endpoints, and the register-file gates
-lead the flip-flops by the same setting as in release 1.4, so the new placement around
-the fixed groups is the likely cause.
+Hold at FF is +4.7 ps against +5.1 ps, under the flow's margin of 5 ps, on
+``s_axi_wdata[13]`` to a rate-table register (release 1.4's worst was a scan link at +5.1
+ps). The repair after detailed routing found 27 endpoints under the margin at FF and left
+this one at +4.9 ps by the flow's extraction, which sign-off reads 0.2 ps lower. The port
+class holds 658 hold buffers against 615. The data-path class fell from 1,226 to 659.
+That was not traced to one cause. The spare flip-flops are not data-path endpoints, and
+the register-file gates lead the flip-flops by the same setting as in release 1.4, so the
+new placement around the fixed groups is the likely cause.
 
 Sign-off
 --------
