@@ -47,3 +47,4 @@ base for metal changes first layout (10.8 um grid alone, working tree on 78135ed
 base for metal changes second layout (13 um grid and channel groups; flow extraction),3070c50,route repair,31.8,0.0,4.9,0,0,,,35552,spare_layout.rst
 base for metal changes second layout sign-off (level-signoff --record),226b9b3,sign-off,37.1,0.0,4.7,0,0,13698.6,58.3,35552,spare_layout.rst
 metal-only change trial revision 0x02 (frozen routing drc lvs; nets_rerouted 2),ae0d1a3,sign-off,,,,0,0,13698.6,,35552,metal_change_trial.rst
+release 1.5 clean make signoff (six SIGNOFF PASS) and --release of cattail_ifd_spare,9acba6a,sign-off,37.1,0.0,4.7,0,0,13698.6,58.3,35552,signoff_release_1_5.rst
