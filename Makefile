@@ -298,11 +298,12 @@ level-signoff: gds views
 	done; \
 	exit $$status
 
-# The routed layouts of releases 1.0 to 1.4 stay byte for byte as released.
+# The routed layouts of releases 1.0 to 1.5 stay byte for byte as released.
 released-layouts: $(RELEASE_BUILD)/final/final.def $(RELEASE_BUILD)/eco/final/final.def
 	$(MAKE) --no-print-directory GRADE=1250 route
 	$(MAKE) --no-print-directory GRADE=c1 route
 	$(MAKE) --no-print-directory GRADE=lp route
+	$(MAKE) --no-print-directory GRADE=spare route
 	cd $(RELEASE_BUILD) && sha256sum --check $(CURDIR)/runs/released_layouts.sha256
 
 # the whole sign-off from a clean checkout: release 1.0, its ECO of release 1.1, the
