@@ -10,9 +10,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 and M8 at half the pitch of M9 give each source register file an M7 pair within
-# 2.7 um and shorter M8 spans to M9. With both at the M9 pitch the source macros dropped
-# 3.0% on VDD even with the wider macro straps below.
+# M7 at a quarter and M8 at half the pitch of M9 give each source register file an M7
+# pair within 2.7 um and shorter M8 spans to M9. With both at the M9 pitch the source
+# macros dropped 3.0% on VDD even with the wider macro straps below.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0

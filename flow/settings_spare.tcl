@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] settings_lp.tcl]
 # spare cells
 # Groups stand on a square grid over the standard-cell area, where no site lies more than
 # half a diagonal (9.2 um) from a grid point. The points that fall clear of the macros
-# give 45 groups.
+# give 46 groups.
 set spare_pitch 13.0
 set spare_units {
     cost {u_cost.*}
