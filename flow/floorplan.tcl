@@ -193,9 +193,10 @@ proc count_taps {} {
 }
 
 # The die, core, rows, tracks and pins are either those of the layout that this one
-# replaces, so that the block drops into the same place, or sized for the target
-# utilization with the taps counted. There the first pass counts the taps that such a
-# core takes, the second sizes it with them.
+# replaces, so that the block drops into the same place, or a core size that a level's
+# settings keep from an earlier netlist, or sized for the target utilization with the
+# taps counted. There the first pass counts the taps that such a core takes, the second
+# sizes it with them.
 set outline_def [expr {[info exists ::env(OUTLINE_DEF)] ? $::env(OUTLINE_DEF) : ""}]
 if {$outline_def ne ""} {
     outline_copy $outline_def $build/floorplan/outline.def
@@ -204,6 +205,12 @@ if {$outline_def ne ""} {
     set core_width [expr {[$core dx] / double($dbu)}]
     set core_height [expr {[$core dy] / double($dbu)}]
     place_macros $core_width $core_height
+    tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+        -halo_width_x $macro_halo -halo_width_y $macro_halo
+    lassign [count_taps] taps tap_area
+} elseif {[info exists core_size]} {
+    lassign $core_size core_width core_height
+    floorplan $core_width $core_height
     tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
         -halo_width_x $macro_halo -halo_width_y $macro_halo
     lassign [count_taps] taps tap_area

@@ -1,8 +1,11 @@
 # release 1.3 derivative at one column per pass, read after the settings of release 1.0
 
 # floorplan
-# The outline is sized from the derivative's own netlist by the rule of release 1.0, and
-# the pins keep the order of release 1.1 along each edge.
+# The core is the one that the rule of release 1.0 gave for the derivative's first
+# netlist (release 1.3, 54.03% at placement start), kept so that a later netlist of the
+# derivative keeps its die and pins. The pins keep the order of release 1.1 along each
+# edge.
+set core_size {122.256 93.690}
 set pin_order_lef views/cattail_ifd.lef
 
 # The lanes are halved at C = 1 while the residual, Hadamard, rate and cost stages keep
