@@ -2,7 +2,7 @@
 
 override BUILD := $(RELEASE_BUILD)/grade_1250
 GRADE_SRC := $(BUILD)/src
-GRADE_PATCHES := eco/rtl.patch eco/tb.patch $(wildcard grade/1250/rtl.patch)
+GRADE_PATCHES := eco/rtl.patch eco/tb.patch $(wildcard grade/1250/rtl.patch) grade/axi_reset/rtl.patch grade/axi_reset/tb.patch
 GRADE_PERIODS := 0.889:0.8 1.778:1.6
 
 SDC_FUNC := constraints/func_1250.sdc

@@ -4,7 +4,7 @@
 override BUILD := $(RELEASE_BUILD)/grade_c1
 override COLUMNS := 1
 GRADE_SRC := $(BUILD)/src
-GRADE_PATCHES := eco/rtl.patch eco/tb.patch grade/c1/rtl.patch
+GRADE_PATCHES := eco/rtl.patch eco/tb.patch grade/c1/rtl.patch grade/axi_reset/rtl.patch grade/axi_reset/tb.patch
 GRADE_PERIODS :=
 
 RTL_LIST := $(GRADE_SRC)/rtl/files.f

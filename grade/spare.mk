@@ -3,7 +3,7 @@
 
 override BUILD := $(RELEASE_BUILD)/grade_spare
 GRADE_SRC := $(BUILD)/src
-GRADE_PATCHES := eco/rtl.patch eco/tb.patch grade/lp/rtl.patch grade/spare/rtl.patch
+GRADE_PATCHES := eco/rtl.patch eco/tb.patch grade/lp/rtl.patch grade/spare/rtl.patch grade/axi_reset/rtl.patch grade/axi_reset/tb.patch
 GRADE_PERIODS :=
 
 RTL_LIST := $(GRADE_SRC)/rtl/files.f
