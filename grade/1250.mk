@@ -1,4 +1,5 @@
-# release 1.2: the release 1.1 function at an 800 ps core clock, in the routed 1.1 outline
+# release 1.2: the release 1.1 function at an 800 ps core clock, in the routed 1.1 outline,
+# with the AXI reset fix
 
 override BUILD := $(RELEASE_BUILD)/grade_1250
 GRADE_SRC := $(BUILD)/src

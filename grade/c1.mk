@@ -1,5 +1,5 @@
 # release 1.3: the release 1.1 function at one column per pass, at the clocks of release
-# 1.0, in an outline that its own synthesis sets
+# 1.0, in the outline that its first synthesis set, with the AXI reset fix
 
 override BUILD := $(RELEASE_BUILD)/grade_c1
 override COLUMNS := 1

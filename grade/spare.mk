@@ -1,5 +1,6 @@
 # release 1.5: release 1.4 laid out again with spare cells and a revision field set in
-# metal, as the base for metal-only changes, in the routed 1.1 outline
+# metal, as the base for metal-only changes, in the routed 1.1 outline, with the AXI
+# reset fix
 
 override BUILD := $(RELEASE_BUILD)/grade_spare
 GRADE_SRC := $(BUILD)/src
