@@ -202,7 +202,8 @@ progress only in cycles after ``dec_ready`` is high. The receiver must therefore
 because neither will happen while ``dec_ready`` is low. A receiver that raises
 ``dec_ready`` only in answer to ``dec_valid`` deadlocks the block. The testbench
 asserts that ``dec_ready`` is never low for more than 512 cycles in a row while a unit
-is in flight and ``dec_valid`` is low.
+is in flight (from its first accepted transfer until its decision is taken) and
+``dec_valid`` is low.
 
 At most one decision can reach the output after ``dec_ready`` falls, and the output skid
 holds two, so no decision is lost. ``dec_valid`` and ``dec_data`` are held while
@@ -235,23 +236,28 @@ marker, so a sender that continued a partly sent unit would pair rows of two uni
 the wrong descriptor, and every later unit would stay misaligned.
 
 A transfer offered in the first cycle after the registered reset falls completes
-normally. The first cycle in which a ready can be high is the second rising edge of
-``clk`` after ``rst_n`` rises.
+normally. A ready can first be high in the cycle that ends at the second rising edge of
+``clk`` after ``rst_n`` rises, so a transfer can first take place at that edge.
 
 *AXI reset alone* (``axi_rst_n`` low). The AXI registers and the table return to their
 reset values, COMMIT is set, and ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low while the registered
 reset is high. A transaction in progress is abandoned without a response. The core goes
-on. The shadow loads the reset table before the next unit starts its first lookup, so a
-unit in flight during the reset is rated with either the old or the reset table.
+on. The shadow loads the reset table while the reset lasts, within 3 cycles of the
+registered reset or after the last lookup of a unit then under way, so only that unit is
+rated with the old table. Releases 1.0, 1.1 and 1.4, and the layouts of releases 1.2,
+1.3 and 1.5 built before the fix, keep the reset table out of the shadow until
+``axi_rst_n`` rises, so every unit that starts its lookups during the reset is rated with
+the old table (Cattail-IFD specification, section AXI reset fix).
 
 AXI4-Lite slave
 ---------------
 
 The slave handles one write and one read at a time, and they are independent. A write
-is taken once ``s_axi_awvalid`` and ``s_axi_wvalid`` have both been seen high and no
-write response is waiting. ``s_axi_awready`` and ``s_axi_wready`` then rise together in
-the next cycle, for one cycle, because every ready comes from a register.
+is taken once ``s_axi_awvalid`` and ``s_axi_wvalid`` have both been seen high at a rising
+edge at which ``s_axi_bvalid`` is low (a response taken at that edge still counts as
+waiting). ``s_axi_awready`` and ``s_axi_wready`` then rise together in the next cycle,
+for one cycle, because every ready comes from a register.
 ``s_axi_bvalid`` follows in the cycle after the transfer and holds until
 ``s_axi_bready``. ``s_axi_arready`` is high whenever no read data is waiting, so a read
 is taken in the cycle in which ``s_axi_arvalid`` rises, and ``s_axi_rvalid`` follows in
@@ -294,7 +300,7 @@ returns the value from before the write.
      - four table entries each, in bits 5:0, 13:8, 21:16 and 29:24, other bits read 0
 
 ``ID`` reads 0xCA71_00 in bits 31:8 in every release. Bits 7:0 are the revision, 0x01 in
-releases 1.0 to 1.5. From release 1.5 on, the revision is set in metal, and each change
+releases 1.0 to 1.5, with or without the AXI reset fix. From release 1.5 on, the revision is set in metal, and each change
 made in metal only on the 1.5 layout raises it by one, so that software can tell such a
 block from its base. The revision reads the same in every cycle and after any reset.
 
@@ -314,7 +320,10 @@ as follows:
 2. Write the ``RATEn`` registers that change.
 3. Write 1 to ``COMMIT``.
 
-Every unit is rated with the table of one commit. Software must not write a ``RATEn``
+Every unit is rated with one table: that of a commit or, after a core reset, the table
+as the registers hold it when the reset ends, uncommitted writes included. The load waits
+while the core reset lasts and while the registered copy of ``dec_ready`` is low, so
+COMMIT reads 1 for as long as either lasts. Software must not write a ``RATEn``
 register while ``COMMIT`` reads 1, because the load may then take a table that is partly
 written. A unit that is in flight while a commit takes place is rated with the old or the
 new table, and which one depends on its position in the pipeline.

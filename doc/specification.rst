@@ -267,7 +267,10 @@ The load is a level handshake. COMMIT (``axi_clk``) requests it. The core sets a
 flag when it loads and holds it until it sees COMMIT low. The AXI side clears COMMIT when
 it sees the done flag. Both levels last longer than a cycle of the other clock, so
 neither side can miss the other's edge. While the core reset is asserted, the shadow
-copies the table in every cycle.
+copies the table in every cycle. An AXI reset sets COMMIT and holds the request low in its
+first ``axi_clk`` cycle only, so that a done flag left from a load of the old table clears
+before the registers hold the reset table. The request is high for the rest of the reset,
+and the shadow loads the reset table while the reset lasts.
 
 Clocks, resets and modes
 ------------------------
@@ -313,9 +316,9 @@ reset valid bits.
 A core reset alone empties the pipeline, the slots, the queue and the skid, drops
 ``dec_valid`` and every input ready, and keeps the AXI registers and the table. An AXI
 reset alone returns the AXI registers and the table to their reset values, sets COMMIT
-so that the shadow takes the reset table before the next unit, and holds every AXI ready
-and valid output low, while the core goes on. A unit in flight during a table commit or
-an AXI reset is rated with either the old or the new table.
+so that the shadow loads the reset table while the reset lasts, and holds every AXI ready
+and valid output low, while the core goes on. A unit whose lookups have begun when the
+shadow loads is rated with the old table, and every later unit with the new one.
 
 Both trees are built to at most 350 ps of insertion delay, and skew over every register
 and macro clock pin of both clocks stays within 80 ps.
@@ -417,10 +420,10 @@ it, and the plane and source stacks stay whole.
 
 Signals and clocks route on M1 to M7. The grid has M1 and M2 rails, M5 to M7 straps, an
 M5 grid over each macro's M4 pins, and M8 and M9 straps for power alone, with the block's
-supply pins on M9. M7 and M8 straps stand at 5.4 and 10.8 um, half the 21.6 um pitch of
-M9, and the source macros get M5 straps of 0.312 um at 1.08 um, against 0.12 um at
-2.16 um over the reference and plane macros, because they draw as much current from half
-the area. The static drop stays within 3% per rail at TT with 2 mW per SRAM. Sign-off
+supply pins on M9. M7 and M8 straps stand at 5.4 and 10.8 um, a quarter and a half of the
+21.6 um pitch of M9, and the source macros get M5 straps of 0.312 um at 1.08 um, against
+0.12 um at 2.16 um over the reference and plane macros, because they draw as much current
+from half the area. The static drop stays within 3% per rail at TT with 2 mW per SRAM. Sign-off
 adds these 2 mW to each register file's own power from Liberty (about 6.2 mW), so the
 drop is taken with about 8.2 mW in every macro, a larger load than the limit assumes.
 Cells use LVT and RVT, and SLVT only where a path needs it, at most 35% of cells.
@@ -1238,3 +1241,34 @@ its committed abstract and models under ``views/spare/`` with a rebuild, and rea
 power against the goal. An open item is listed under the key ``cattail_ifd_spare`` for a
 check of sign-off, and under ``cattail_ifd_spare_`` followed by the check's name for one
 of the project's own checks.
+
+AXI reset fix
+-------------
+
+In releases 1.0 to 1.5 as released, the table request to the core is COMMIT gated by the
+registered AXI reset, so it stays low for the whole reset. The shadow then cannot load the
+reset table until ``axi_rst_n`` rises, and every unit that starts its lookups during a long
+AXI reset is rated with the old table. A core released from its reset before the first AXI
+reset rates units with whatever the shadow copied from the registers' power-up contents.
+
+``grade/axi_reset/rtl.patch`` holds the request low only in the first ``axi_clk`` cycle of
+the reset, as section Rate table shadow describes, with one more flip-flop in
+``ifd_axi_regs``. It is applied after every other patch of the speed grade, the
+derivative and the base for metal changes, so ``GRADE=1250``, ``GRADE=c1`` and
+``GRADE=spare`` build those levels with the fix. Releases 1.0, 1.1 and 1.4 keep the fault,
+and their sources, testbench and layouts stay as released. So do the layouts of releases
+1.2, 1.3 and 1.5 that were released before the fix, which their release commits rebuild.
+
+``grade/axi_reset/tb.patch`` adds two cases to the testbench's ``axi_reset`` run of the
+three levels, so the run count stays at twelve. In the first, a core reset from power-up
+is followed four cycles later by an AXI reset held while six units pass, and every unit
+must carry the reset table. In the second, a committed table of 63s is followed by an AXI
+reset of about 1,200 cycles with units at full rate, and of the units decided after the
+registered reset only the first, whose lookups were under way, may carry the 63s. With
+``dec_ready`` high a unit is decided 9 cycles after its last lookup, and the next unit's
+first lookup follows at least 24 cycles later, so no second unit can be in that state.
+
+Each level is laid out anew with its own flow, in its released outline with its released
+pins, so its abstract equals the released one. The derivative's settings keep the core
+of its first netlist (122.256 x 93.690 um), which the fix would otherwise have widened by
+one site step.
