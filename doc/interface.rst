@@ -300,9 +300,10 @@ returns the value from before the write.
      - four table entries each, in bits 5:0, 13:8, 21:16 and 29:24, other bits read 0
 
 ``ID`` reads 0xCA71_00 in bits 31:8 in every release. Bits 7:0 are the revision, 0x01 in
-releases 1.0 to 1.5, with or without the AXI reset fix. From release 1.5 on, the revision is set in metal, and each change
-made in metal only on the 1.5 layout raises it by one, so that software can tell such a
-block from its base. The revision reads the same in every cycle and after any reset.
+releases 1.0 to 1.5, with or without the AXI reset fix. From release 1.5 on, the revision
+is set in metal, and each change made in metal only on the 1.5 layout raises it by one,
+so that software can tell such a block from its base. The revision reads the same in
+every cycle and after any reset.
 
 ``RATEn`` holds entries ``4n`` to ``4n+3``, entry ``4n+k`` in bits ``8k+5:8k``, where the
 entry index is ``t = 16*band + 4*bin + run``. The reset values follow the formula in the
