@@ -298,7 +298,9 @@ level-signoff: gds views
 	done; \
 	exit $$status
 
-# The routed layouts of releases 1.0 to 1.5 stay byte for byte as released.
+# The routed layouts of releases 1.0, 1.1 and 1.4 stay byte for byte as released, and
+# those of the speed grade, the derivative and the base for metal changes as built with
+# the AXI reset fix.
 released-layouts: $(RELEASE_BUILD)/final/final.def $(RELEASE_BUILD)/eco/final/final.def
 	$(MAKE) --no-print-directory GRADE=1250 route
 	$(MAKE) --no-print-directory GRADE=c1 route
