@@ -13,31 +13,31 @@ cattail_ifd,synth_cells,30203
 cattail_ifd,timed_endpoints,41480
 cattail_ifd,wire_length_um,197574
 cattail_ifd_1250,bench_cycles_per_unit,180
-cattail_ifd_1250,cell_area_um2,6256.58
+cattail_ifd_1250,cell_area_um2,6282.06
 cattail_ifd_1250,core_area_um2,13193.4
 cattail_ifd_1250,die_area_um2,13698.6
 cattail_ifd_1250,excepted_endpoints,0
 cattail_ifd_1250,exceptions,1
-cattail_ifd_1250,hold_slack_ns,0.004996
+cattail_ifd_1250,hold_slack_ns,0.005038
 cattail_ifd_1250,period_ns,0.8
-cattail_ifd_1250,power_mw,80.7449
-cattail_ifd_1250,setup_slack_ns,0.03222
-cattail_ifd_1250,synth_cells,32275
-cattail_ifd_1250,timed_endpoints,41565
-cattail_ifd_1250,wire_length_um,199221
+cattail_ifd_1250,power_mw,80.8021
+cattail_ifd_1250,setup_slack_ns,0.024433
+cattail_ifd_1250,synth_cells,32448
+cattail_ifd_1250,timed_endpoints,41570
+cattail_ifd_1250,wire_length_um,198612
 cattail_ifd_c1,bench_cycles_per_unit,360
-cattail_ifd_c1,cell_area_um2,5001
+cattail_ifd_c1,cell_area_um2,5047.77
 cattail_ifd_c1,core_area_um2,11454.2
 cattail_ifd_c1,die_area_um2,11925.3
 cattail_ifd_c1,excepted_endpoints,0
 cattail_ifd_c1,exceptions,1
-cattail_ifd_c1,hold_slack_ns,0.005074
+cattail_ifd_c1,hold_slack_ns,0.004792
 cattail_ifd_c1,period_ns,0.889
-cattail_ifd_c1,power_mw,66.5203
-cattail_ifd_c1,setup_slack_ns,0.03383
-cattail_ifd_c1,synth_cells,24419
-cattail_ifd_c1,timed_endpoints,36695
-cattail_ifd_c1,wire_length_um,158663
+cattail_ifd_c1,power_mw,66.4766
+cattail_ifd_c1,setup_slack_ns,0.034768
+cattail_ifd_c1,synth_cells,24433
+cattail_ifd_c1,timed_endpoints,36700
+cattail_ifd_c1,wire_length_um,159782
 cattail_ifd_eco,bench_cycles_per_unit,180
 cattail_ifd_eco,cell_area_um2,6240.21
 cattail_ifd_eco,core_area_um2,13193.4
@@ -65,15 +65,15 @@ cattail_ifd_lp,synth_cells,30454
 cattail_ifd_lp,timed_endpoints,41593
 cattail_ifd_lp,wire_length_um,197369
 cattail_ifd_spare,bench_cycles_per_unit,180
-cattail_ifd_spare,cell_area_um2,6000.03
+cattail_ifd_spare,cell_area_um2,6073.94
 cattail_ifd_spare,core_area_um2,13193.4
 cattail_ifd_spare,die_area_um2,13698.6
 cattail_ifd_spare,excepted_endpoints,0
 cattail_ifd_spare,exceptions,1
-cattail_ifd_spare,hold_slack_ns,0.004749
+cattail_ifd_spare,hold_slack_ns,0.00511
 cattail_ifd_spare,period_ns,0.889
-cattail_ifd_spare,power_mw,40.1906
-cattail_ifd_spare,setup_slack_ns,0.037087
-cattail_ifd_spare,synth_cells,30476
-cattail_ifd_spare,timed_endpoints,41947
-cattail_ifd_spare,wire_length_um,203420
+cattail_ifd_spare,power_mw,40.3704
+cattail_ifd_spare,setup_slack_ns,0.027263
+cattail_ifd_spare,synth_cells,30291
+cattail_ifd_spare,timed_endpoints,41952
+cattail_ifd_spare,wire_length_um,202219
