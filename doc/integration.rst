@@ -38,32 +38,32 @@ Release 1.2 is the function of release 1.1 at 800 ps on ``clk`` and 1,600 ps on
 ``axi_clk`` at SS, for cores that run at 1.25 GHz. Its die, core, pins, pin order and
 ports equal those of the routed 1.1 layout, which its sign-off compares shape for shape,
 so the same place in the core floorplan and the same chip grid take it. The supply pins
-are the same six pairs of M9 straps. Its netlist is another, with 38,692 standard cells,
+are the same six pairs of M9 straps. Its netlist is another, with 39,034 standard cells,
 and its own views must be used: a 1.1 model does not time a 1.2 block. The descriptor,
 the decision word, latency, throughput in cycles and the ``ID`` register are those of
 release 1.1, so the chip must know from its netlist which grade it holds.
 
 The grade's figures differ from those below, which are release 1.1's. Every figure here
-comes from ``make GRADE=1250 level-signoff`` on the grade's layout or the own checks that
-it runs.
+comes from ``make GRADE=1250 level-signoff`` on the grade's layout with the AXI reset fix
+(section AXI reset fix) or the own checks that it runs.
 
 ===================================== ======== ======== ========
 Release 1.2 (ps unless named)         SS       TT       FF
 ===================================== ======== ======== ========
-setup, ``func``                       +32.2    +115.6   +161.4
-hold, ``func`` and ``shift``          +16.1    +9.4     +5.0
-setup, ``shift``                      +2,291   +2,353   +2,386
-``clk`` mean arrival                  225.2    163.0    128.4
-``axi_clk`` mean arrival              231.7    170.5    136.0
-latest clock pin, both clocks         257.7             149.7
-skew, both clocks and register files  24.6              20.5
+setup, ``func``                       +24.4    +112.1   +160.0
+hold, ``func`` and ``shift``          +17.8    +9.7     +5.0
+setup, ``shift``                      +2,295   +2,355   +2,387
+``clk`` mean arrival                  220.1    158.5    124.2
+``axi_clk`` mean arrival              232.9    171.4    136.8
+latest clock pin, both clocks         258.1             148.6
+skew, both clocks and register files  38.1              26.6
 static drop, worst rail               1.94%
-power on the workload                          80.74 mW
+power on the workload                          80.80 mW
 ===================================== ======== ======== ========
 
 The drop is taken with 2.22 mW added to each register file's own Liberty power, the
 2 mW of the specification scaled to 1.25 GHz, which leaves 1.06% of the 3% limit to the
-chip grid at this block. The grade's 16 chains hold 498 flip-flops each, chain 15 again
+chip grid at this block. The grade's 16 chains hold 498 or 499 flip-flops, chain 15 again
 through the ``axi_clk`` lockup latch, and every chain inverts its data an even number of
 times. The grade's hand-off constraints and models count the port budgets in
 picoseconds as release 1.1 does (355, 445 and 980 ps), against the new periods.
@@ -160,20 +160,20 @@ supply ``VDD``, ``VSS``                                  M9    y 1.071 to 94.779
 The supply pins are six pairs of vertical M9 straps at the same x positions as in
 release 1.1 (section Pins and supply), shorter by the smaller die. Its figures differ
 from those below, which are release 1.1's. Every figure here comes from
-``make GRADE=c1 level-signoff`` on the derivative's layout.
+``make GRADE=c1 level-signoff`` on the derivative's layout with the AXI reset fix.
 
 ===================================== ======== ======== ========
 Release 1.3 (ps unless named)         SS       TT       FF
 ===================================== ======== ======== ========
-setup, ``func``                       +33.8    +160.1   +216.6
-hold, ``func`` and ``shift``          +16.4    +9.2     +5.1
-setup, ``shift``                      +2,285   +2,349   +2,382
-``clk`` mean arrival                  230.1    165.4    129.2
-``axi_clk`` mean arrival              233.4    171.7    137.0
-latest clock pin, both clocks         262.4             148.9
-skew, both clocks and register files  33.5              22.2
+setup, ``func``                       +34.8    +182.4   +239.9
+hold, ``func`` and ``shift``          +16.7    +9.5     +4.8
+setup, ``shift``                      +2,288   +2,351   +2,384
+``clk`` mean arrival                  226.5    161.9    126.1
+``axi_clk`` mean arrival              233.7    171.9    137.0
+latest clock pin, both clocks         257.7             148.6
+skew, both clocks and register files  32.8              25.3
 static drop, worst rail               1.48%
-power on the workload                          66.52 mW
+power on the workload                          66.48 mW
 ===================================== ======== ======== ========
 
 The derivative's 16 chains hold 436 or 437 flip-flops each, chain 15 again through the
@@ -251,31 +251,31 @@ slot. Its abstract equals the 1.1 abstract line for line apart from the first li
 its sign-off compares ports, pins, pin order and outline with the routed 1.1 layout and
 finds no change. The views keep the cell name ``cattail_ifd``, and release 1.5's own
 models must be used. Every figure in this section comes from
-``make GRADE=spare level-signoff`` on the layout of release 1.5 or the own checks that it
-runs.
+``make GRADE=spare level-signoff`` on the layout of release 1.5 with the AXI reset fix or
+the own checks that it runs.
 
 ``ID`` reads 0xCA71_0001. Its bits 7:0 are the revision, which each change made in metal
 on the 1.5 layout raises, so software tells a fixed block from its base by reading
 ``ID`` (Cattail-IFD interface, register map). Each revision bit comes from a pair of tie
 cells, ``u_axi_regs.g_revision[N].u_cell.u_high`` (``TIEHIx1``) and ``.u_low``
-(``TIELOx1``), side by side in two rows of four at (110.3, 5.1) um. A metal change sets a
+(``TIELOx1``), side by side in two rows of four at (100.0, 7.2) um. A metal change sets a
 bit by moving its net from one cell of the pair to the other.
 
 ===================================== ======== ======== ========
 Release 1.5 (ps unless named)         SS       TT       FF
 ===================================== ======== ======== ========
-setup, ``func``                       +37.1    +176.8   +235.6
-hold, ``func`` and ``shift``          +19.6    +10.3    +4.7
-setup, ``shift``                      +2,280   +2,346   +2,382
-``clk`` mean arrival                  223.1    162.5    129.1
-``axi_clk`` mean arrival              233.4    171.7    137.0
-latest clock pin, both clocks         263.6             153.5
-skew, both clocks and register files  51.7              34.8
-static drop, worst rail               0.99%
-power on the workload                          40.19 mW
+setup, ``func``                       +27.3    +182.3   +240.4
+hold, ``func`` and ``shift``          +13.4    +9.4     +5.1
+setup, ``shift``                      +2,273   +2,341   +2,377
+``clk`` mean arrival                  251.8    180.7    141.4
+``axi_clk`` mean arrival              261.6    192.7    153.9
+latest clock pin, both clocks         285.0             168.4
+skew, both clocks and register files  39.6              30.8
+static drop, worst rail               1.03%
+power on the workload                          40.37 mW
 ===================================== ======== ======== ========
 
-Power by group is 3.61 mW in the clock tree and gates, 7.13 mW in the flip-flops, 4.42
+Power by group is 3.69 mW in the clock tree and gates, 6.94 mW in the flip-flops, 4.71
 mW in the logic and 25.04 mW in the register files with 2 mW each.
 
 Spare cells
@@ -308,7 +308,7 @@ box. Groups are named ``spare_gNN`` and their cells ``spare_gNN_KIND_I``.
      - 59
      - ties its group's inputs
 
-The cost stage holds 3 groups, the skid and stall copies 10, the scheduler 6 and the AXI
+The cost stage holds 6 groups, the skid and stall copies 6, the scheduler 4 and the AXI
 register block 2, whose flip-flops are on ``axi_clk``. A spare flip-flop taken into use
 is already clocked, balanced and scanned, and its scan position does not change, so the
 test program's chain description stays valid.
@@ -558,3 +558,36 @@ Software changes the rate table only by the COMMIT sequence, writing the ``RATEn
 registers while ``COMMIT`` reads 0 and then setting it (Cattail-IFD interface,
 section Table update). The table comes out of reset with the values of the
 specification (Cattail-IFD specification, section Rate), so software need not write it.
+
+AXI reset fix
+~~~~~~~~~~~~~
+
+Releases 1.2, 1.3 and 1.5 as built now carry a fix of the AXI reset, and the shadow takes
+the reset table while an AXI reset lasts (Cattail-IFD interface, section Resets).
+Releases 1.0, 1.1 and 1.4, and the first layouts of releases 1.2 (DEF SHA-256 167be779),
+1.3 (eda34480) and 1.5 (d1aa5a7f), keep the reset table out of the shadow until
+``axi_rst_n`` rises. In a block without the fix, every unit that starts its lookups
+during an AXI reset is rated with the table from before the reset, and a core released
+from its reset ahead of the first AXI reset rates units with whatever the registers held
+at power-up until ``axi_rst_n`` rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layout with the fix, DEF SHA-256
+     - First layout, without it
+   * - release 1.2, ``cattail_ifd_1250``
+     - 499977e1
+     - 167be779
+   * - release 1.3, ``cattail_ifd_c1``
+     - a4c3ca86
+     - eda34480
+   * - release 1.5, ``cattail_ifd_spare``
+     - 68e2b98d
+     - d1aa5a7f
+
+The layout with the fix keeps the level's die, pins and pin order, and its abstract
+equals the first one, so the same slot takes it. Its netlist, parasitics and timing
+models are new and must replace the first layout's. ``ID`` reads 0xCA71_0001 in both,
+so the chip must know from its netlist which layout it holds.

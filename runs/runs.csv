@@ -43,8 +43,14 @@ power recovery first layout sign-off (signoff run; record had no row),8114688,si
 power recovery second layout chains by clock leaf (copy of the build; working tree before bfd1c01),8114688,route repair,30.6,0.0,5.3,0,0,,,35939,power_lp.rst
 power recovery third layout chains by leaf and register-file gates ahead (flow extraction),bfd1c01,route repair,22.0,0.0,5.2,0,0,,,35286,power_lp.rst
 power recovery third layout sign-off (level-signoff --record),6589467,sign-off,26.1,0.0,5.1,0,0,13698.6,,35286,power_lp.rst
-base for metal changes first layout (10.8 um grid alone, working tree on 78135ed; spare check failed reach at 27.4 um),78135ed,route repair,28.2,0.0,4.6,0,0,,,,spare_layout.rst
+"base for metal changes first layout (10.8 um grid alone, working tree on 78135ed; spare check failed reach at 27.4 um)",78135ed,route repair,28.2,0.0,4.6,0,0,,,,spare_layout.rst
 base for metal changes second layout (13 um grid and channel groups; flow extraction),3070c50,route repair,31.8,0.0,4.9,0,0,,,35552,spare_layout.rst
 base for metal changes second layout sign-off (level-signoff --record),226b9b3,sign-off,37.1,0.0,4.7,0,0,13698.6,58.3,35552,spare_layout.rst
 metal-only change trial revision 0x02 (frozen routing drc lvs; nets_rerouted 2),ae0d1a3,sign-off,,,,0,0,13698.6,,35552,metal_change_trial.rst
 release 1.5 clean make signoff (six SIGNOFF PASS) and --release of cattail_ifd_spare,9acba6a,sign-off,37.1,0.0,4.7,0,0,13698.6,58.3,35552,signoff_release_1_5.rst
+speed grade with the AXI reset fix (flow extraction),114b166,route repair,21.0,0.0,4.7,2,0,,,39034,axi_reset_fix.rst
+derivative with the AXI reset fix and the 1.3 core (flow extraction),114b166,route repair,30.2,0.0,4.7,2,0,,,30215,axi_reset_fix.rst
+base for metal changes with the AXI reset fix (flow extraction),114b166,route repair,21.6,0.0,5.1,23,0,,,36177,axi_reset_fix.rst
+speed grade with the AXI reset fix sign-off (level-signoff --record; rebuilt failed on the old models),0fe1f17,sign-off,24.4,0.0,5.0,2,0,13698.6,60.5,39034,axi_reset_fix.rst
+derivative with the AXI reset fix sign-off (level-signoff --record; rebuilt failed on the old models),0fe1f17,sign-off,34.8,0.0,4.8,2,0,11925.3,,30215,axi_reset_fix.rst
+base for metal changes with the AXI reset fix sign-off (level-signoff --record; rebuilt failed on the old models),0fe1f17,sign-off,27.3,0.0,5.1,23,0,13698.6,,36177,axi_reset_fix.rst
