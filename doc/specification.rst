@@ -745,7 +745,7 @@ Release 1.3 derivative at one column per pass
 
 Release 1.3 is a derivative of the release 1.1 block for parts whose encoder cores need a
 1080p60 encode. It has the function of release 1.1, the ``same_filter`` bit included, at
-C = 1, at the clocks of release 1.0, in an outline that its own netlist sets. It decides
+C = 1, at the clocks of release 1.0, in an outline that its first netlist set. It decides
 one unit every 360 cycles, 320 ns at 889 ps, which is 3.125 million units a second.
 Releases 1.0, 1.1 and 1.2 are built and signed off unchanged beside it.
 
