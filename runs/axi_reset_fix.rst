@@ -196,7 +196,11 @@ count and spare check.
 Hold buffers are counted by ``scripts/hold_buffers.py`` on the routed netlists. The fix
 adds one flip-flop, and the three layouts still moved: the 1.5 layout clocks its
 flip-flops about 29 ps later at SS and drew 719 more data-path hold buffers than its first
-layout. Neither move was traced to a cause. Every figure stays inside its limit.
+layout. The later clock comes from the tree stage, whose ``clk`` tree came out with a mean
+insertion of 268.8 ps at SS in the flow's estimate (232.2 ps in the release 1.4 layout
+rebuilt on this machine), after which ``axi_clk`` was delayed by 7 buffers to match it.
+Why the tree came out later, and where the extra hold buffers come from, was not traced.
+Every figure stays inside its limit.
 
 The spare check on the new 1.5 layout::
 
@@ -213,3 +217,23 @@ register block's own group, which moved west with the block's median cell
 cost stage now holds 6 groups (3 before), the skid and stall copies 6 (10), the scheduler
 4 (6) and the AXI register block 2 (2). The revision pairs stand in two rows of four at
 (100.0, 7.2) um, against (110.3, 5.1) um before.
+
+Metal-only trial on the new 1.5 layout
+--------------------------------------
+
+``make GRADE=spare metal-change-signoff THREADS=4 SIGNOFF_JOBS=2`` and
+``make GRADE=spare revision-read`` repeated the trial of the metal-only change stage
+(revision 0x02) on the new layout (DEF 68e2b98d)::
+
+    metal change: 40060 nets held, 2 routed
+    metal change: 4 of 40064 net entries differ, routed _09445_ _09466_, parked _33880_ _33887_; all else is byte for byte the start's
+    metal change: 9 s
+    PASS  frozen       5 of 5 items passed, 102 s
+    PASS  lvs          7 of 7 items passed, 134 s
+    PASS  routing      6 of 6 items passed, 334 s
+    PASS  drc          3 of 3 items passed, 1091 s
+    PASS metal change: the frozen check counts 2 nets rerouted, the nets moved (cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 2)
+    PASS revision-read: build/grade_spare/metal_change/final.v, word 0 reads 0xca710002 after reset
+
+The DRC ran on 36 of the die's 154 windows, and whether one of them held the changed
+wires was not checked. The trial is not released.
