@@ -327,7 +327,8 @@ ports, pins, pin order and outline, only the changed nets rerouted, and routing,
 LVS clean. The change also raises the revision, so that ``ID`` tells the fixed block
 from its base. The stage was tried on release 1.5 by setting revision 0x02, which moved
 two nets and read 0xCA71_0002 on the changed routed netlist
-(``runs/metal_change_trial.rst``). A change that uses spare gates also needs its own
+(``runs/metal_change_trial.rst``), on the first 1.5 layout and again on the layout with
+the AXI reset fix (``runs/axi_reset_fix.rst``). A change that uses spare gates also needs its own
 function and timing sign-off, which the trial's does not cover.
 
 Views
