@@ -237,3 +237,47 @@ Metal-only trial on the new 1.5 layout
 
 The DRC ran on 36 of the die's 154 windows, and whether one of them held the changed
 wires was not checked. The trial is not released.
+
+Clean-checkout sign-off
+-----------------------
+
+Commit 0156874 (code, views and records of the fix; later commits change documents and
+records only) was cloned into a fresh folder with an empty build folder and home, and
+``make signoff THREADS=8`` was run there. It built all six layouts and found every routed
+DEF equal to ``runs/released_layouts.sha256``, the three new ones included, so the
+layouts of the working build came back byte for byte::
+
+    final/final.def: OK
+    eco/final/final.def: OK
+    grade_1250/final/final.def: OK
+    grade_c1/final/final.def: OK
+    grade_lp/final/final.def: OK
+    grade_spare/final/final.def: OK
+
+Five of its six sign-offs passed with every own check, views check, pin report and hold
+report::
+
+    SIGNOFF PASS cattail_ifd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS cattail_ifd_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS cattail_ifd_c1: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS cattail_ifd_lp: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS cattail_ifd_spare: 32 passed; not applicable: antenna, levels
+
+The speed grade's sign-off was killed by the kernel's out-of-memory handler after its
+LVS check::
+
+    Out of memory: Killed process 13907 (python3) total-vm:11818788kB, anon-rss:7717580kB
+    /bin/bash: line 14: 13907 Killed    signoff run signoff/cattail_ifd_1250.toml --out build/grade_1250/signoff -j 4
+
+Four sign-offs of about 7.5 GB each ran then beside the metal-only trial's sign-off in
+the working build, which took the 47 GB machine past its memory. The grade's views check
+then failed for want of the killed run's report, and ``make signoff`` exited 2 after
+9,163 s (2 h 33 min). ``make GRADE=1250 level-signoff THREADS=8 SIGNOFF_JOBS=4`` was
+run again in the same checkout once two streams had ended, on the same DEF, and passed
+in 3,963 s with every own check, the views check and the reports::
+
+    SIGNOFF PASS cattail_ifd_1250: 32 passed; not applicable: antenna, levels
+
+So each of the three levels with the fix has passed sign-off from a clean checkout, and
+releases 1.0, 1.1 and 1.4 pass as before. No ``make signoff`` run has yet given all six
+passes in one go on this commit.

@@ -54,3 +54,4 @@ base for metal changes with the AXI reset fix (flow extraction),114b166,route re
 speed grade with the AXI reset fix sign-off (level-signoff --record; rebuilt failed on the old models),0fe1f17,sign-off,24.4,0.0,5.0,2,0,13698.6,60.5,39034,axi_reset_fix.rst
 derivative with the AXI reset fix sign-off (level-signoff --record; rebuilt failed on the old models),0fe1f17,sign-off,34.8,0.0,4.8,2,0,11925.3,,30215,axi_reset_fix.rst
 base for metal changes with the AXI reset fix sign-off (level-signoff --record; rebuilt failed on the old models),0fe1f17,sign-off,27.3,0.0,5.1,23,0,13698.6,,36177,axi_reset_fix.rst
+clean make signoff of the AXI reset fix (five SIGNOFF PASS; speed grade killed by out-of-memory and passed on its rerun in the same checkout),0156874,sign-off,24.4,0.0,4.8,,0,,,,axi_reset_fix.rst
