@@ -278,6 +278,55 @@ in 3,963 s with every own check, the views check and the reports::
 
     SIGNOFF PASS cattail_ifd_1250: 32 passed; not applicable: antenna, levels
 
-So each of the three levels with the fix has passed sign-off from a clean checkout, and
-releases 1.0, 1.1 and 1.4 pass as before. No ``make signoff`` run has yet given all six
-passes in one go on this commit.
+Each level had then passed from a clean checkout, but no single ``make signoff`` run had
+given all six passes, so the design was not yet signed off.
+
+One run with six passes
+-----------------------
+
+Commit 48f3b66 (the code, views and ``runs/signoff.csv`` of 0156874, with later documents
+and run records) was cloned into a fresh folder with an empty build folder and home, and
+``make signoff THREADS=8`` was run there with nothing else running on the machine. It
+exited 0 after 7,996 s (2 h 13 min). It found every routed DEF equal to
+``runs/released_layouts.sha256``, and each of the six sign-offs passed with every own
+check, views check, pin report and hold report::
+
+    final/final.def: OK
+    eco/final/final.def: OK
+    grade_1250/final/final.def: OK
+    grade_c1/final/final.def: OK
+    grade_lp/final/final.def: OK
+    grade_spare/final/final.def: OK
+    SIGNOFF PASS cattail_ifd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS cattail_ifd_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS cattail_ifd_1250: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS cattail_ifd_c1: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS cattail_ifd_lp: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS cattail_ifd_spare: 32 passed; not applicable: antenna, levels
+
+The four streams' sign-off commands each held about 7.5 GB at their peak, and the
+machine's available memory fell to 5.1 GB at its lowest (sampled every 10 s), so four
+streams fit on the 47 GB machine only with nothing else beside them. The routed netlists
+of the three new layouts equal those of the working build byte for byte, and the
+sign-off figures of the three levels equal those of the table above: setup at SS +24.4,
++34.8 and +27.3 ps, hold at FF +5.0, +4.8 and +5.1 ps, power 80.80, 66.48 and 40.37 mW.
+The own checks' summary lines of the speed grade, the derivative and the base for metal
+changes, in that order::
+
+    PASS clock-targets SS: insertion at most 258.1 ps, skew 38.1 ps
+    PASS clock-targets FF: insertion at most 148.6 ps, skew 26.6 ps
+    PASS own-checks: scan-shift reset-x stall-slack clock-targets slvt-share
+    PASS check-views
+
+    PASS clock-targets SS: insertion at most 257.7 ps, skew 32.8 ps
+    PASS clock-targets FF: insertion at most 148.6 ps, skew 25.3 ps
+    PASS own-checks: scan-shift reset-x stall-slack clock-targets slvt-share reset-step
+    PASS check-views
+
+    PASS clock-targets SS: insertion at most 285.0 ps, skew 39.6 ps
+    PASS clock-targets FF: insertion at most 168.4 ps, skew 30.8 ps
+    PASS own-checks: scan-shift reset-x stall-slack clock-targets slvt-share access-compare gated-edges
+    PASS check-views
+    PASS spare-check: 59 groups of 13 cells tied and stitched, farthest site 13.36 um from a group, every unit holds a group, revision 0x01
+
+This run signs off the design with the AXI reset fix at all six levels.

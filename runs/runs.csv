@@ -55,3 +55,4 @@ speed grade with the AXI reset fix sign-off (level-signoff --record; rebuilt fai
 derivative with the AXI reset fix sign-off (level-signoff --record; rebuilt failed on the old models),0fe1f17,sign-off,34.8,0.0,4.8,2,0,11925.3,,30215,axi_reset_fix.rst
 base for metal changes with the AXI reset fix sign-off (level-signoff --record; rebuilt failed on the old models),0fe1f17,sign-off,27.3,0.0,5.1,23,0,13698.6,,36177,axi_reset_fix.rst
 clean make signoff of the AXI reset fix (five SIGNOFF PASS; speed grade killed by out-of-memory and passed on its rerun in the same checkout),0156874,sign-off,24.4,0.0,4.8,,0,,,,axi_reset_fix.rst
+clean make signoff of the AXI reset fix (six SIGNOFF PASS in one run; figures are the worst of the three fixed levels),48f3b66,sign-off,24.4,0.0,4.8,,0,,,,axi_reset_fix.rst
